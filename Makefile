@@ -195,14 +195,14 @@ TOP_ABSTRACT_DIR = $(TOP_WORK)/abstract/$(FLOW_VARIANT)
 top-abstract: $(TOP_ABSTRACT_DIR)/pxi_top.lef \
               $(foreach corner,$(CHANNEL_CORNERS),$(TOP_ABSTRACT_DIR)/pxi_top_$(corner).lib)
 
-$(TOP_ABSTRACT_DIR)/pxi_top_%.lib: $(TOP_RESULTS)/6_final.odb \
+$(TOP_ABSTRACT_DIR)/pxi_top_%.lib: $(TOP_FINAL_RESULTS)/6_final.odb \
     $(call stamp,top-abstract-view-$(FLOW_VARIANT),flow/common/abstract_sdc.tcl constraints/pxi_top.sdc)
 	mkdir -p $(TOP_ABSTRACT_DIR)
-	$(TOP_ORFS) run RUN_SCRIPT=flow/common/abstract_sdc.tcl RUN_LOG_NAME_STEM=abstract_sdc_$* \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/common/abstract_sdc.tcl RUN_LOG_NAME_STEM=abstract_sdc_$* \
 	  CORNERS=$* ABSTRACT_FROM=6_final ABSTRACT_SOURCE=6_9_abstract_$*
-	$(TOP_ORFS) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=6_9_abstract_$*
-	cp $(TOP_RESULTS)/pxi_top_$*.lib $@
-	cp $(TOP_RESULTS)/pxi_top.lef $(TOP_ABSTRACT_DIR)/pxi_top.lef
+	$(TOP_ORFS_ECO) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=6_9_abstract_$*
+	cp $(TOP_FINAL_RESULTS)/pxi_top_$*.lib $@
+	cp $(TOP_FINAL_RESULTS)/pxi_top.lef $(TOP_ABSTRACT_DIR)/pxi_top.lef
 
 $(TOP_ABSTRACT_DIR)/pxi_top_typ.lib:  $(TOP_ABSTRACT_DIR)/pxi_top_slow.lib
 $(TOP_ABSTRACT_DIR)/pxi_top_fast.lib: $(TOP_ABSTRACT_DIR)/pxi_top_typ.lib
@@ -214,7 +214,7 @@ $(TOP_ABSTRACT_DIR)/pxi_top.lef:      $(TOP_ABSTRACT_DIR)/pxi_top_slow.lib
 
 .PHONY: handoff signoff
 handoff: channel-final channel-abstract top-final top-abstract
-	scripts/handoff.sh build/handoff
+	TOP_RESULTS=$(TOP_FINAL_RESULTS) scripts/handoff.sh build/handoff
 
 # Every level from its RTL to GDS, then the sign-off command on each level
 # and the project's own checks. Each part runs, and the target fails if any
@@ -224,7 +224,7 @@ signoff: handoff
 	signoff run signoff/pxi_channel.toml || status=1; \
 	signoff run signoff/pxi_top.toml || status=1; \
 	scripts/read_latency.sh || status=1; \
-	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(CHANNEL_RESULTS) $(TOP_RESULTS) || status=1; \
+	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(CHANNEL_RESULTS) $(TOP_RESULTS) $(TOP_FINAL_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory top-grid-check || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 CHECK_CHANNEL_RESULTS ?= $(or $(CHANNEL_RESULTS),build/flow_channel/results/ihp-sg13g2/pxi_channel/base)
-CHECK_TOP_RESULTS     ?= $(or $(TOP_RESULTS),build/flow_top/results/ihp-sg13g2/pxi_top/base)
+CHECK_TOP_RESULTS     ?= $(or $(TOP_FINAL_RESULTS),build/flow_top/results/ihp-sg13g2/pxi_top/base_eco)
 CHECK_SIGNOFF         ?= build/signoff
 CHECK_WORK            ?= build/own_checks
 

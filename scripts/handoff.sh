@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 OUT=${1:-build/handoff}
 CHANNEL_RESULTS=${CHANNEL_RESULTS:-build/flow_channel/results/ihp-sg13g2/pxi_channel/base}
 CHANNEL_ABSTRACT=${CHANNEL_ABSTRACT:-build/flow_channel/abstract/base}
-TOP_RESULTS=${TOP_RESULTS:-build/flow_top/results/ihp-sg13g2/pxi_top/base}
+TOP_RESULTS=${TOP_RESULTS:-build/flow_top/results/ihp-sg13g2/pxi_top/base_eco}
 TOP_ABSTRACT=${TOP_ABSTRACT:-build/flow_top/abstract/base}
 
 # Copy one file, and fail on a missing one

@@ -8,10 +8,11 @@ design  = "design.json"
 # The die is 6.4 mm2, and the decks' time follows the core area.
 patience = 3
 
+# The final views are those of the repair on extracted parasitics.
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/pxi_top/base/1_2_yosys.v"
-odb   = "build/flow_top/results/ihp-sg13g2/pxi_top/base/6_final.odb"
-gds   = "build/flow_top/results/ihp-sg13g2/pxi_top/base/6_final.gds"
+odb   = "build/flow_top/results/ihp-sg13g2/pxi_top/base_eco/6_final.odb"
+gds   = "build/flow_top/results/ihp-sg13g2/pxi_top/base_eco/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes

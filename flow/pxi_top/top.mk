@@ -19,6 +19,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_HEADER = config.mk|Libraries and macros
 
+# The routed top is repaired once more on its extracted wires, as a flow
+# variant of its own. Its results are the top's final views.
+TOP_ECO_VARIANT   = $(FLOW_VARIANT)_eco
+TOP_ECO_RESULTS   = $(TOP_WORK)/results/ihp-sg13g2/pxi_top/$(TOP_ECO_VARIANT)
+TOP_ORFS_ECO      = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT)
+TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
+
 # The top reads the partition's abstract as it stands and never builds
 # it, so that a top run cannot restart the partition's flow. A new
 # abstract changes these stamps, and the stages after it run again.
@@ -36,7 +43,7 @@ define top_need_abstract
 	done
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-routed top-final
 .PHONY: top-grid-check top-withdrawn-check
 .PHONY: top-check top-early top-picture ci-top
 
@@ -46,7 +53,8 @@ top-place:     $(TOP_RESULTS)/3_place.odb
 top-cts:       $(TOP_RESULTS)/4_cts.odb
 top-grt:       $(TOP_RESULTS)/5_1_grt.odb
 top-route:     $(TOP_RESULTS)/5_route.odb
-top-final:     $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+top-routed:    $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+top-final:     $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------
 # Stages
@@ -97,16 +105,36 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_fina
 	$(TOP_ORFS) do-gds
 
 # ------------------------------------------------------------------
+# ECO on extracted parasitics
+# ------------------------------------------------------------------
+
+# The changed nets get new global routes and the others keep theirs, and
+# the detailed router then lays every signal net along them. The variant
+# is finished and streamed as the base one is.
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb \
+    $(call stamp,top-$(TOP_ECO_VARIANT),flow/pxi_top/eco.tcl,$(TOP_CONFIG),Detailed route and fill)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_eco_in.sdc
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/pxi_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb
+	$(TOP_ORFS_ECO) do-finish
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(CHANNEL_RESULTS)/6_final.gds
+	$(TOP_ORFS_ECO) do-gds
+
+# ------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------
 
 # TopMetal2 wide-line spacing, measured on the final GDS
-top-grid-check: $(TOP_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_RESULTS)/6_final.gds
+top-grid-check: $(TOP_FINAL_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_FINAL_RESULTS)/6_final.gds
 
 # No netlist or database of either level names the withdrawn SRAM.
 top-withdrawn-check:
-	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(CHANNEL_RESULTS) $(TOP_RESULTS)
+	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(CHANNEL_RESULTS) $(TOP_RESULTS) $(TOP_FINAL_RESULTS)
 
 # Constraints, macros and supplies of the placed top, in each mode
 TOP_LIBERTY = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -125,8 +153,8 @@ top-early: $(TOP_RESULTS)/3_place.odb
 	signoff run signoff/pxi_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff_runs/top_early
 
 # Layout picture of the routed top
-top-picture: $(TOP_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_RESULTS)/6_final.gds doc/images/pxi_top.png
+top-picture: $(TOP_FINAL_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL_RESULTS)/6_final.gds doc/images/pxi_top.png
 
 # ------------------------------------------------------------------
 # Top CI

@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------
+# eco.tcl    Repair of the routed top on extracted parasitics
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+
+# Constraints of the functional mode, as sign-off reads them. The flow's
+# own view leaves scan_en free and times it into the partitions at the
+# core period, and setup repair then stops on those paths. Shift differs
+# only in its slower clock and open gates, so its hold paths are the
+# functional ones.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Two corners in one session give cfg_clk the slow latency up to its gate
+# at the fast corner too, which shows clk to cfg_clk hold misses that
+# neither corner has alone. Sign-off checks them one corner at a time.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The routed wires are extracted with the kit's rules, and the corners'
+# copies scale the capacitance by 1.12 (slow) and 0.88 (fast), as the
+# sign-off extraction does.
+set spef_dir $::env(OBJECTS_DIR)/eco
+file mkdir $spef_dir
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_dir/nominal.spef
+file delete $::env(DESIGN_NAME).totCap
+
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef_dir/nominal.spef > $spef_dir/$corner.spef
+  read_spef -corner $corner $spef_dir/$corner.spef
+}
+
+proc report_eco_figures {label} {
+  puts "eco.tcl: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_eco_figures "before repair"
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The loads and slews come from the extracted wires, so the margins are
+# smaller than those used on global routes.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# A table SRAM's outputs may drive 64 fF. Where a load lies over 200 um
+# from the pin, the run along the macro's edge and an antenna diode on it
+# exceed that, and the resizer, which sees no wire on a net that it has
+# not changed, leaves the net as it is. Such a net gets a buffer beside
+# its pin.
+set dbu         [$block getDbUnitsPerMicron]
+set reach       [expr {200 * $dbu}]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set far 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu - 5.0}]] \
+      -buffer_name sram_output_buffer_$pin_buffers -net_name sram_output_$pin_buffers
+    incr pin_buffers
+  }
+}
+puts "eco.tcl: $pin_buffers buffers at table SRAM outputs"
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells are legalized. The others are locked, so
+# that their nets keep their global routes and the loads that the repair
+# saw.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_eco_figures "after repair, on the extracted wires of the old routes"
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# The detailed router stops on the old wires of unchanged nets (DRT-1010,
+# non-orthogonal wire), so every signal net is routed again along its
+# global route, which is kept for the unchanged ones.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+                     -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+# Antennas on the new wires, a round of diodes at a time
+for {set round 1} {$round <= 2} {incr round} {
+  if {![check_antennas]} break
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+if {![design_is_routed]} {
+  error "eco.tcl: the design has unrouted nets"
+}
+
+# ------------------------------------------------------------------
+# Fill and save
+# ------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
