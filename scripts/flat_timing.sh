@@ -7,10 +7,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 CHANNEL_RESULTS=${CHANNEL_RESULTS:-build/flow_channel/results/ihp-sg13g2/pxi_channel/base}
-TOP_RESULTS=${TOP_RESULTS:-build/flow_top/results/ihp-sg13g2/pxi_top/base}
+TOP_RESULTS=${TOP_RESULTS:-build/flow_top/results/ihp-sg13g2/pxi_top/base_eco}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff}
 WORK=${FLAT_WORK:-build/own_checks/flat}
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+
+# The flow and sign-off time the standard cells with the platform's
+# Liberty, which differs from the PDK's own copy.
+CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 
 declare -A CORNER=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 declare -A SRAM_CORNER=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m55C)
@@ -31,7 +35,7 @@ mkdir -p "$WORK"
 status=0
 for role in slow fast; do
   corner=${CORNER[$role]}
-  liberty="$KIT/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib"
+  liberty="$CELLS/sg13g2_stdcell_$corner.lib"
   for sram in $SRAMS; do
     liberty="$liberty $KIT/sg13g2_sram/lib/${sram}_${SRAM_CORNER[$role]}.lib"
   done
