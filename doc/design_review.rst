@@ -136,3 +136,8 @@ runs of the top-level testbench (doc/verification.rst).
 Fast-corner hold at the partition boundary depends on how the top's clock
 tree allows for the partitions' insertion delay. No failing case could be
 shown from the plan, and it is judged by the flat timing across the levels.
+On the final top (runs 20 and 21 of runs/), ``make check-flat`` gives
++0.048 ns of hold at the partition boundary at the fast corner, from the
+partitions' pixel outputs to the output merge, and +0.001 ns inside a
+partition, from a line-buffer read-row register to its SRAM address, where
+the partition alone has +0.047 ns.

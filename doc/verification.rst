@@ -370,6 +370,11 @@ lock,design,bench,coverage,mutants``: 26 of 30 and 15 of 20, coverage 100%
 of lines and branches). Its other survivors survive both benches, for the
 reasons in section 6.
 
+The top's whole sign-off run on the final layout (run 21 of runs/) drew the
+default seed again and caught 30 of 30 over all modules and 18 of 20 in
+control logic, with 4 and 2 mutants proved equivalent. Coverage in that
+run was 99.8% of lines and 97.8% of branches.
+
 5.2 Gate-level runs
 -------------------
 

@@ -20,4 +20,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 19,pxi_top,global route,-0.40,-2.49,-0.30,0,,,,e5ee80c+
 19,pxi_top,final,-0.618,-2.550,-0.221,0,0,344000,15358,e5ee80c+
 20,pxi_top,eco,0.106,0.0,0.039,0,0,346149,15520,cd866bb
+21,pxi_top,signoff,0.106,0.0,0.039,0,0,346149,15520,cd866bb
 22,pxi_top,eco (clean checkout),0.106,0.0,0.039,0,0,346149,15520,52eb52c

@@ -14,24 +14,26 @@ the top `pxi_top`.
 
 ## Status
 
-The design is not signed off. The channel partition is signed off
-(`signoff run signoff/pxi_channel.toml`: SIGNOFF PASS). The top is routed to
-GDS and misses timing; its open items are listed in `signoff/pending` and
-below.
+Both levels are signed off. The channel partition passed its whole sign-off
+run (`signoff run signoff/pxi_channel.toml`: SIGNOFF PASS, run 07), and so
+did the top (`signoff run signoff/pxi_top.toml`: SIGNOFF PASS, run 21),
+after the ECO stage of its flow repaired it on its extracted parasitics
+(run 20). The project's own checks pass on the same databases. Nothing is
+pending; the remaining weaknesses are listed below.
 
 The targets of the requirements are compared with the measured results
-below. Partition figures come from its whole sign-off run (run 07 of runs/,
-repeated on commit e5ee80c, SIGNOFF PASS). Top figures come from the top's
-latest routed build (run 19, flow of commit 24b970e on the RTL of e5ee80c),
-read by `signoff run signoff/pxi_top.toml --only timing,layout,logic`, and
-from run 17 where marked; the top is not signed off. Bench figures come
-from `make ci` on commit e5ee80c.
+below. Partition figures come from its whole sign-off run (run 07, repeated
+on commit e5ee80c). Top figures come from the top's whole sign-off run
+(run 21, `signoff run signoff/pxi_top.toml --record`, flow of commit
+cd866bb on the RTL of e5ee80c) and from the project's own checks on the
+same database. Bench figures come from that run and from `make ci`.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| setup, slow corner, 10 ns | slack >= 0 | +0.318 ns | -0.618 ns | signoff slack |
-| hold, slow and fast corners | slack >= 0 | +0.047 ns | -0.221 ns (slow), -0.130 ns (fast) | signoff slack |
-| scan shift mode, 40 ns | slack >= 0 | met | setup +4.90 ns, hold -0.131 ns | signoff slack |
+| setup, slow corner, 10 ns | slack >= 0 | +0.318 ns | +0.106 ns | signoff slack |
+| hold, slow and fast corners | slack >= 0 | +0.047 ns | +0.140 ns (slow), +0.039 ns (fast) | signoff slack |
+| scan shift mode, 40 ns | slack >= 0 | met | setup +4.669 ns, hold +0.039 ns | signoff slack |
+| flat timing, both levels | slack >= 0 | | setup +0.113 ns, hold +0.001 ns, boundary hold +0.048 ns | `make check-flat` |
 | line readout, workload | at most 4,200 cycles | | 4,121 cycles | bench `line_cycles` |
 | line-buffer read latency | at most 4 cycles | 4 cycles (98,304 reads) | | `scripts/read_latency.sh` |
 | output against the model | bit for bit | 5 of 5 runs | 10 of 10 runs, 20 of 20 gate-level | signoff bench, gatesim |
@@ -39,48 +41,47 @@ from `make ci` on commit e5ee80c.
 | partition outline | about 1.4:1 | 720.00 x 1,001.70 um (1.39:1) | | `scripts/check_outline.py` |
 | top outline | about 2.5:1 | | 3,988.32 x 1,595.16 um (2.50:1) | `scripts/check_outline.py` |
 | plain channels | at most 60 um | | 60.00 um | `scripts/check_outline.py` |
-| static IR drop | 3% a rail, 1.5% each level | 0.055% | 0.085% | signoff ir |
-| TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest (run 17) | `make top-grid-check` |
-| withdrawn 1,024 x 16 macro | absent | absent | absent (run 17) | `scripts/check_withdrawn_macro.py` |
-| DRC, LVS | clean | clean, clean | DRC not finished, LVS clean (run 17) | signoff drc, lvs |
-| antenna | clean | clean | 7 nets | signoff antenna |
-| slew and capacitance | Liberty limits | clean | 12 slew, 8 capacitance | signoff electrical |
-| mutants | 26 of 30, 14 of 20 | 26, 15 | 29, 18 | signoff mutants |
-| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 98.2% | signoff coverage |
-| scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops (run 17) | `scripts/scan_shift.py` |
-| four-state reset run | no unknown control output | | pass on RTL and final netlist (run 17) | `scripts/reset_xcheck.py` |
-| cells, synthesis (placed) | planned 17,000 and 11,000 | 11,586 (13,517) | 8,375 (15,358) | signoff size, placement |
+| static IR drop | 3% a rail, 1.5% each level | 0.055% | 0.081%, sum of both levels 0.129% | signoff ir, `scripts/ir_total.py` |
+| TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | `make top-grid-check` |
+| withdrawn 1,024 x 16 macro | absent | absent | absent | `scripts/check_withdrawn_macro.py` |
+| DRC, LVS | clean | clean, clean | clean (862 rules, main and extra), clean | signoff drc, lvs |
+| antenna | clean | clean | clean | signoff antenna |
+| slew and capacitance | Liberty limits | clean | clean | signoff electrical |
+| mutants | 26 of 30, 14 of 20 | 26, 15 | 30, 18 | signoff mutants |
+| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 97.8% | signoff coverage |
+| scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops | `scripts/scan_shift.py` |
+| four-state reset run | no unknown control output | | pass on RTL and final netlist | `scripts/reset_xcheck.py` |
+| cells, synthesis (placed) | planned 17,000 and 11,000 | 11,586 (13,517) | 8,375 (15,520) | signoff size, placement |
 
 The planned cell counts are corrected in the specification (section 11):
 `TAPS` is at its maximum of 4, and no logic is added to reach a size.
 
-### Open
+### Not checked and weaknesses
 
-Every open item has a row in `signoff/pending`.
-
-- Top timing: setup -0.618 ns in the line control and hold -0.221 ns at
-  the slow corner, -0.130 ns at the fast one (runs 17 to 19). The repair
-  after global routing is in place; a repair on extracted parasitics, the
-  ECO round, is next, since extracted loads on the broadcast nets run up to
-  1.6 times the global-route estimate.
-- Top slew (12 pins), capacitance (8) and antennas (7 nets), from the same
-  cause.
-- Top DRC has not finished on a routed top. On run 17's GDS the main deck
-  and four parts of the extra rules found no marker; two parts of the extra
-  rules had not ended after 85 minutes.
-- Flat timing across both levels (`make check-flat` on run 19) fails with
-  the top's slack: hold -0.191 ns slow and -0.059 ns fast at the partition
-  boundary, from the partitions' pixel outputs to the output merge.
-- `make signoff` and `make handoff` are written but were not run end to end
-  from a clean checkout.
+- The density rules were not run by sign-off (`note: density was not
+  checked`), since the flow adds no metal fill.
+- Flat timing has 1 ps of hold at the fast corner inside `u_channel1`, from
+  a line-buffer read-row register to its SRAM address, where the partition
+  alone has 47 ps. The cause was not analysed.
+- A stricter copy of the kit's antenna deck, which counts each layer's
+  metal only until a diffusion joins the net, run by hand on the final top
+  GDS, marks three top-level nets at ratios of 200.2, 200.9 and 210.8
+  against 200. OpenROAD's antenna check, which sign-off uses, passes them.
+- Two control mutants survive the top's bench: the retry of a table access
+  through the wait state, and a window capture enable stuck at 1. Their
+  reasons are in `doc/verification.rst`, section 6.
+- `make signoff` was not run in one piece from a clean checkout. A clean
+  clone rebuilt both levels through the top's ECO stage to the same
+  netlists and DEFs (run 22); the sign-off runs, `make handoff` and the
+  own checks were run on the working build.
 
 RTL freeze: the RTL of both levels is frozen from commit e5ee80c. Later RTL
 changes need a reason from a report, a review or a failing test. The first
 full pass called for one change: the top's gate-level check failed from
 random starts on the partition's read-latency assertion, which fired before
 the first reset, so the line buffer's checks now wait for it (the netlist is
-unchanged). The top's failing paths met timing at placement and are wiring
-(run 17), so they call for no RTL change.
+unchanged). The top's timing misses were closed by the ECO stage on
+extracted parasitics (run 20), without an RTL change.
 
 ## Documents
 
@@ -109,7 +110,7 @@ of the platform under `build/` without the withdrawn macro.
 | `make ci` | the test command: benches, coverage and mutants of both levels, the partition through placement with its checks, early sign-off of both levels, read latency, withdrawn macro |
 | `make channel-final` | partition from RTL to GDS |
 | `make channel-abstract` | partition LEF and Liberty (slow, typical, fast) |
-| `make top-final` | top from RTL to GDS, with the partition's abstract |
+| `make top-final` | top from RTL to GDS, with the partition's abstract, ending with the ECO stage on extracted parasitics (`flow/pxi_top/eco.tcl`) |
 | `make own-checks` | scan shift, four-state reset run, flat timing, outlines, IR sum |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/` |
 | `make signoff` | every level from RTL to GDS, `signoff` on each level, and the project's own checks |
