@@ -212,16 +212,22 @@ $(TOP_ABSTRACT_DIR)/pxi_top.lef:      $(TOP_ABSTRACT_DIR)/pxi_top_slow.lib
 # Hand-off and sign-off
 # ------------------------------------------------------------------
 
-.PHONY: handoff signoff signoff-channel signoff-top
+.PHONY: handoff signoff signoff-channel signoff-top release
+
+# Flags of each level's sign-off run, and the run that the hand-off
+# manifest names. The release sets both.
+SIGNOFF_FLAGS ?= --record
+HANDOFF_RUN   ?= make handoff
+
 handoff: channel-final channel-abstract top-final top-abstract
-	TOP_RESULTS=$(TOP_FINAL_RESULTS) scripts/handoff.sh build/handoff
+	TOP_RESULTS=$(TOP_FINAL_RESULTS) HANDOFF_RUN="$(HANDOFF_RUN)" scripts/handoff.sh build/handoff
 
 # Each level's whole sign-off run, recorded in runs/signoff.csv
 signoff-channel: channel-final channel-abstract
-	signoff run signoff/pxi_channel.toml --record
+	signoff run signoff/pxi_channel.toml $(SIGNOFF_FLAGS)
 
 signoff-top: handoff
-	signoff run signoff/pxi_top.toml --record
+	signoff run signoff/pxi_top.toml $(SIGNOFF_FLAGS)
 
 # Every level from its RTL to GDS, then the sign-off command on each level
 # and the project's own checks. Each step is a make of its own, so that
@@ -230,18 +236,36 @@ signoff-top: handoff
 # top's sign-off and the own checks. The partition's sign-off runs in the
 # background rather than under make -j, which would start the flow's
 # stages side by side. Each check runs, and the target fails if any of
-# them failed.
+# them failed. Each step prints its start time (UTC) for the run record.
+step = echo "[signoff] $(1) $$(date -u +%Y-%m-%dT%H:%M:%SZ)"
+
 signoff:
+	@$(call step,partition flow and views)
 	$(MAKE) --no-print-directory channel-final channel-abstract
+	@$(call step,partition sign-off beside the top flow and hand-off)
 	status=0; \
-	{ $(MAKE) --no-print-directory signoff-channel > build/signoff_channel.log 2>&1; } & \
+	{ $(MAKE) --no-print-directory signoff-channel > build/signoff_channel.log 2>&1; \
+	  $(call step,partition sign-off ended) >> build/signoff_channel.log; } & \
 	channel_run=$$!; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(call step,top flow and hand-off ended); \
 	wait $$channel_run || status=1; \
 	cat build/signoff_channel.log; \
+	$(call step,top sign-off); \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(call step,read latency); \
 	scripts/read_latency.sh || status=1; \
+	$(call step,withdrawn macro); \
 	$(PYTHON_EXE) scripts/check_withdrawn_macro.py $(CHANNEL_RESULTS) $(TOP_RESULTS) $(TOP_FINAL_RESULTS) || status=1; \
+	$(call step,TopMetal2 spacing); \
 	$(MAKE) --no-print-directory top-grid-check || status=1; \
+	$(call step,own checks); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(call step,end status $$status); \
 	exit $$status
+
+# Release: the same run with sign-off's release bars at each level, and a
+# hand-off manifest that names it
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" \
+	  HANDOFF_RUN="make release at commit $$(git rev-parse --short HEAD)"
