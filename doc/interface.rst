@@ -138,8 +138,9 @@ Range              Table         Entry
 0x6000 to 0x61FC   coefficients  phase f taps 0 and 1 at 0x6000 + 8f, taps 2 and 3 at 0x6004 + 8f
 =================  ============  ==========================================================
 
-In a coefficient word the lower-numbered tap is in bits 15 to 0. Any other
-address is answered with SLVERR, reads it as 0 and changes nothing.
+In a coefficient word the lower-numbered tap is in bits 15 to 0. An access
+to any other address is answered with SLVERR. A read there returns 0 and a
+write changes nothing.
 
 Registers and tables honour ``s_axi_wstrb`` byte by byte.
 
@@ -196,13 +197,13 @@ then completes normally.
 The port budgets are below. AXI4-Lite budgets count from ``s_axi_aclk`` at
 its pin.
 
-==========================  ===============================================
-Interface                   Budget
-==========================  ===============================================
-converters                  input delay 6.5 ns of 10
-pixel port                  output delay and ``pix_ready`` input delay 4.5 ns of 10
-AXI4-Lite                   input and output delay 8 ns of 20
-scan                        40% of 40 ns
-``line_sync``, ``line_dir``  asynchronous
-resets                      asynchronous
-==========================  ===============================================
+============================  =======================================================
+Interface                     Budget
+============================  =======================================================
+converters                    input delay 6.5 ns of 10
+pixel port                    output delay and ``pix_ready`` input delay 4.5 ns of 10
+AXI4-Lite                     input and output delay 8 ns of 20
+scan                          40% of 40 ns
+``line_sync``, ``line_dir``   asynchronous
+resets                        asynchronous
+============================  =======================================================

@@ -74,13 +74,13 @@ are timed together. The same gate output is forwarded on the port
 ``s_axi_aclk``, which clocks the AXI4-Lite master. The master therefore always
 sees the phase that the block uses.
 
-============  ==================================  ============  =============
-Clock         Source                              ``func``      ``shift``
-============  ==================================  ============  =============
-``clk``       port, north edge                    10 ns         40 ns
-``cfg_clk``   clock gate on ``clk``, divide by 2  20 ns         equal to clk
-``s_axi_aclk``  ``cfg_clk`` on the output port    20 ns         not timed
-============  ==================================  ============  =============
+==============  ==================================  ============  ===================
+Clock           Source                              ``func``      ``shift``
+==============  ==================================  ============  ===================
+``clk``         port, north edge                    10 ns         40 ns
+``cfg_clk``     clock gate on ``clk``, divide by 2  20 ns         equal to ``clk``
+``s_axi_aclk``  ``cfg_clk`` on the output port      20 ns         not timed
+==============  ==================================  ============  ===================
 
 The divider flip-flop is reset by the core reset alone. While ``rst_n`` is
 asserted the gate is closed and ``s_axi_aclk`` is held low. The first rising
@@ -132,7 +132,7 @@ A core reset alone does the following.
 
 A configuration reset alone does the following.
 
-* It sets every configuration register to its reset value (doc/interface.rst),
+* It sets every configuration register to its reset value (*barinas-pxi interface and registers*, section 3),
   which clears the enable bit, and discards any AXI4-Lite transfer in
   progress without a response.
 * The core domain keeps running. A line in progress completes with the
@@ -341,8 +341,8 @@ The architecture first placed each line buffer on one 1,024 x 16 macro. The
 current SRAM release withdraws that shape, so each buffer moves onto four
 512 x 16 macros. The flow builds its platform from a run-time copy in which
 the withdrawn macro's views are deleted, and a project check fails if any
-netlist or database at either level names it. The change is recorded in
-doc/rebank.rst.
+netlist or database at either level names it. The change is recorded in the
+*Line-buffer rebank record*.
 
 6.4 Readout delay
 -----------------
@@ -481,7 +481,8 @@ low.
 
 The floorplan follows the data flow. Samples enter from the south, tables and
 sequencers sit north of the partitions, configuration enters from the west and
-pixels leave to the east. The regions of the first routed build are below.
+pixels leave to the east. The regions are below, as derived for the top's
+floorplan (run 10 of runs/).
 
 ==============  ===========================================================  ==================
 Region          Contents                                                     Size (um)
@@ -507,21 +508,23 @@ measured on that run (1.10) and its four SRAMs (181,237 um2).
 
 .. code-block:: text
 
-   core area = (169,244 x 1.10 + 181,237) / 0.52 = 706,500 um2
+   core area = (169,244 x 1.10 + 181,237) / 0.52 = 706,549 um2
    core      = 710.40 x 994.14 um (1.40:1), die 720.00 x 1,001.70 um
 
-The routed partition reads 51.8% in sign-off (run 06 of runs/). Its four
+The routed partition reads 51.9% in sign-off (run 26 of runs/). Its four
 SRAMs sit in the corners, the northern pair in R0 and the southern pair
 mirrored, so every pin row faces the logic in the middle. The capture
 registers of each channel are placed in the south strip under the partition's
 sample pins, and each partition's last broadcast register at its north pin
 field.
 
-The partition routes signals on Metal1 to Metal5, with its grid on Metal5 and
-TopMetal1 and its supply pins on TopMetal1. Metal5 straps cross the SRAM
+The partition routes signals on Metal2 to Metal5 and leaves Metal1 to the
+cells. Its grid is on Metal5 and TopMetal1, with its supply pins on
+TopMetal1. Metal5 straps cross the SRAM
 supply pins on Metal4. The top routes signals up to TopMetal1, and TopMetal2
-carries only power. TopMetal2 lines are 5 um apart where one is wider than
-5 um and they run side by side for more than 50 um. Over the table SRAMs the
+carries only power. TopMetal2 lines must be at least 5 um apart where one is
+wider than 5 um and they run side by side for more than 50 um. The closest
+such pair is 6.000 um apart (run 26). Over the table SRAMs the
 broadcast runs east and west on Metal5, and TopMetal1, which is vertical,
 carries the drops to the partitions.
 
@@ -529,8 +532,8 @@ carries the drops to the partitions.
 ===========
 
 The timing targets are at the slow corner (1.08 V, 125 C) with 0.3 ns setup
-and 50 ps hold uncertainty and 5% on-chip variation. Hold is met at the fast
-corner too. The main margins are below.
+and 50 ps hold uncertainty and 5% on-chip variation. Hold must also be met
+at the fast corner. The main margins are below.
 
 ====================================  =====================================================
 Path                                  Budget
@@ -540,7 +543,7 @@ capture register to partition         one cycle
 pixel register to pin, ``pix_ready``  10 - 4.5 - 0.3 = 5.2 ns, ``pix_ready`` loads the skid
 AXI4-Lite                             20 - 8 - 0.3 = 11.7 ns from ``s_axi_aclk`` at its pin
 partition ports                       6 ns outside and 4 ns inside, registered both sides
-SRAM data out to read capture         10 - 6.4 - 0.3 - 0.35 - setup, about 2.8 ns
+SRAM data out to read capture         10 - 6.4 - 0.3 - 0.35 (derates) - setup, about 2.8 ns
 accumulator loop                      one cycle
 ====================================  =====================================================
 
@@ -550,20 +553,21 @@ and 1.5% at the top.
 11. Size
 ========
 
-The plan counted 17,000 placed cells for the partition and 11,000 for the
-top. The first synthesis gave far fewer, with ``TAPS`` already at its
-maximum of 4, so the planned size is corrected to the counts below (partition
-run 06, top run 11 of runs/), and neither logic is added nor function
-removed.
+The architecture estimated 17,000 placed cells for the partition and 11,000
+for the top. Synthesis gave far fewer, with ``TAPS`` already at its maximum
+of 4, so the size is corrected to the counts below. No logic is added to
+reach a size, and no function is removed. The counts are those of the
+release run (run 26 of runs/), with the flip-flops traced on the scan chains
+of the final netlists.
 
-===========  ================================  ==============  ============
-Level        Synthesis (without ABC buffers)   Placed, final   Flip-flops
-===========  ================================  ==============  ============
-partition    11,586                            13,517          864
-top          8,377                             11,110 (placed) 2,871
-===========  ================================  ==============  ============
+===========  ===============================  ==============  ============
+Level        Synthesis (without ABC buffers)  Placed, final   Flip-flops
+===========  ===============================  ==============  ============
+partition    11,586                           13,599          864
+top          8,375                            15,605          2,871
+===========  ===============================  ==============  ============
 
-With four partitions the core holds about 65,000 placed cells and 19 SRAMs.
+With four partitions the core holds about 70,000 placed cells and 19 SRAMs.
 
 12. Throughput
 ==============
@@ -578,5 +582,5 @@ line's last word is taken on the pixel port. The limit is 4,200.
 ==============
 
 The RTL of both levels is frozen from commit e5ee80c. A later change of the
-RTL needs a reason from a report, a review or a failing test, and is
-recorded with it in runs/.
+RTL needs a reason from a report or a failing test, and is recorded with it
+in runs/.

@@ -5,7 +5,7 @@ barinas-pxi top-level verification
 1. Testbench
 ============
 
-The top level is verified by one self-checking testbench, ``pxi_top_tb``,
+The top level is checked by one self-checking testbench, ``pxi_top_tb``,
 against a bit-exact reference model written from the specification. The
 model (``model/pxi_model.py``) follows the scan-phase tracker, the line
 starts and drops, the frame counter and the register file cycle by cycle
@@ -38,13 +38,16 @@ The generator is run again after any change of the model or of a scenario:
 1.1 Timing conventions
 ----------------------
 
-The testbench keeps its own count of ``clk`` edges and drives every input
-1 ns after a rising edge, so the value that the design takes at edge t is
-exact. A run starts with both resets asserted for 8 cycles, then loads the
-tables and registers over AXI4-Lite as fast as the slave answers. Scenario
-cycle 0 is 16 edges after the last of these accesses, and every event of the
-case files counts from there, so the case files do not depend on the
-slave's speed.
+The testbench counts ``clk`` edges and drives every input 1 ns after a
+rising edge, so the value that the design takes at edge t is exact. A run
+first holds both resets high for 16 cycles and then asserts both for 8
+cycles. It then loads the tables and registers over AXI4-Lite as fast as the
+slave answers. Scenario cycle 0 is 16 edges after the last of these
+accesses, and every event of the case files counts from there, so the case
+files do not depend on the slave's speed. The 16 cycles come first because
+the configuration registers behind gated clocks are reset only by a falling
+edge of their asynchronous reset, which a two-state simulation that starts
+with the resets low would not have.
 
 The converter samples are a function of the scenario cycle t and the
 channel c alone, which the model reproduces. A 32-bit multiply-xorshift hash
@@ -66,7 +69,7 @@ its scenario cycle, because the model places its effect there.
 
 Every word taken on the pixel port (``pix_valid`` and ``pix_ready`` high at
 an edge) is collected into the current line until ``pix_eol``. The line is
-then matched against the model's ordered list of scanned lines: the first
+then matched against the model's ordered list of scanned lines. The first
 line at or after the last match that has the same length and the same words
 is taken, and the lines passed over are counted as dropped by the design.
 Lines that the model drops from timing alone (a start during integration, a
@@ -110,7 +113,7 @@ random start.
 
 The runs are listed below. Each is one plusargs entry of the bench in
 ``design.json``, and signoff adds ``+period_ns`` last. The last column names
-the finding of the plan review or the case of the specification that the
+the finding of the *barinas-pxi plan review* (section 1) or the case of the specification that the
 run shows.
 
 ============ ============================================================ ======================
@@ -193,11 +196,11 @@ in Verilator.
 around it, and checks ``out_valid`` and ``out_pixel`` in every cycle. It is
 written from the specification (sections 4 to 7) and from the partition
 ports in *barinas-pxi interface and registers* (section 2), and it computes
-the expected pixels itself. It is the partition's own bench in its sign-off
+the expected pixels itself. It is the bench of the partition's sign-off
 configuration, so it serves the partition's coverage, mutants, gate-level
 runs and power, while the top's bench tests the four partitions where they
-stand. It reads no case files. Each run draws its traffic from a generator of its own, and
-``+seed=N`` gives other traffic.
+stand. It reads no case files. Each run draws its traffic from a built-in
+generator, and ``+seed=N`` gives other traffic.
 
 4.1 Traffic
 -----------
@@ -413,7 +416,9 @@ The following cases are not exercised by any run.
 * A period of 524,288 cycles or more, the shortest that sets bit 18 of the
   half period used for the second start. It would take over 0.8 million
   cycles, about seven times the tracker run.
-* Scan shift and test mode, which other scripts cover.
+* Test mode beyond the shift. The scan shift check shifts all twelve chains
+  (run 26 of runs/), but no run exercises the design's function with
+  ``test_mode`` high, such as the bypass of the reset synchronizers.
 * A sync edge closer than 150 cycles to a register write.
 * ``line_dir`` sampled at a cycle other than E + 8 inside the stable time of
   E to E + 10, which the interface rules out, so only changes at E - 1, E
@@ -464,9 +469,3 @@ cache load condition inverted for                top 3       ``load_index`` is t
 ``write_bank[1]`` stuck at 0 in the read mask    partition   it acts only when bank 1 is read and written in
 of bank 1                                                    one cycle, which the specification rules out
 ================================================ =========== ==================================================
-
-The configuration registers behind gated clocks are reset only by a
-falling edge of their asynchronous reset. In a two-state simulation that
-starts with the resets low there is no such edge, so these registers keep
-their initial value. The testbench therefore holds both resets high for 16
-cycles before the power-on reset.

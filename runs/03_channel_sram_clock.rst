@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run 03: SRAM clocks on the register tree
-=====================================
+========================================
 
 The tree builder of run 02 put the four SRAM clock pins on a macro tree
 together with the 15 clock gates, balanced against the register tree by

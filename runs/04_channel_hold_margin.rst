@@ -1,6 +1,6 @@
-============================
+=============================
 Run 04: hold margin of 0.1 ns
-============================
+=============================
 
 Run 03 left one hold miss at the fast corner, at an SRAM data input whose
 clock now arrived with its launch register. The flow had repaired the path

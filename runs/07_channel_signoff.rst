@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 07: whole sign-off of the partition
-======================================
+=======================================
 
 The partition's own bench (``pxi_channel_tb``, runs ``traffic`` and
 ``resets``) replaced the top's bench in ``designs/pxi_channel.json``,

@@ -139,23 +139,23 @@ IR drop, routing, grid, clocks and the constraint checks passed again.
 The table compares run 17 with this run. Sign-off figures are for
 ``func``; the router's figures come from the flow's logs.
 
-=====================================  ======================  ======================
-Figure                                 Run 17                  Run 18
-=====================================  ======================  ======================
-setup, slow                            -1.045 ns, 27 endpoints -0.828 ns, 17 endpoints
-setup TNS, slow                        -9.801 ns               -5.667 ns
-hold, slow                             -0.352 ns, 58 endpoints -0.135 ns, 10 endpoints
-hold, typical                          -0.155 ns, 48 endpoints -0.112 ns, 14 endpoints
-hold, fast                             -0.140 ns, 59 endpoints -0.105 ns, 32 endpoints
-pins over slew, slow                   249                     98
-pins over capacitance, slow            136                     70
-antenna nets (sign-off)                19                      3
-global-route overflow                  0                       0
-nets routed round a partition          0                       1
-router antenna violations, 1st route   257                     42
-router violations, last route          0                       0
-wire length                            1,916,311 um            2,008,063 um
-=====================================  ======================  ======================
+=====================================  =========================  =========================
+Figure                                 Run 17                     Run 18
+=====================================  =========================  =========================
+setup, slow                            -1.045 ns, 27 endpoints    -0.828 ns, 17 endpoints
+setup TNS, slow                        -9.801 ns                  -5.667 ns
+hold, slow                             -0.352 ns, 58 endpoints    -0.135 ns, 10 endpoints
+hold, typical                          -0.155 ns, 48 endpoints    -0.112 ns, 14 endpoints
+hold, fast                             -0.140 ns, 59 endpoints    -0.105 ns, 32 endpoints
+pins over slew, slow                   249                        98
+pins over capacitance, slow            136                        70
+antenna nets (sign-off)                19                         3
+global-route overflow                  0                          0
+nets routed round a partition          0                          1
+router antenna violations, 1st route   257                        42
+router violations, last route          0                          0
+wire length                            1,916,311 um               2,008,063 um
+=====================================  =========================  =========================
 
 The worst setup path runs from ``u_axi_slave.table_write`` through 11
 levels of ``sg13g2_buf_1`` fanout buffers to ``_10320_``, an

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Top repair with wider slew and load margins
-==========================================
+===========================================
 
 Sign-off of run 18 found loads up to 1.6 times the flow's estimate at
 global route on the broadcast nets, so the margins of 30% in
