@@ -265,7 +265,8 @@ signoff:
 	exit $$status
 
 # Release: the same run with sign-off's release bars at each level, and a
-# hand-off manifest that names it
+# hand-off manifest that names it. A release compares its figures with
+# runs/signoff.csv and cannot rewrite it, so it runs without --record.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release" \
 	  HANDOFF_RUN="make release at commit $$(git rev-parse --short HEAD)"

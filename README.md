@@ -132,7 +132,7 @@ of the platform under `build/` without the withdrawn macro.
 | `make own-checks` | scan shift, four-state reset run, flat timing with the clock at each partition, outlines, IR sum |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, with a manifest of sizes and checksums |
 | `make signoff` | every level from RTL to GDS, `signoff run --record` on each level, and the project's own checks (about 4.5 hours) |
-| `make release` | `make signoff` with `signoff run --release --record` on each level, and a hand-off manifest that names the release run and its commit |
+| `make release` | `make signoff` with `signoff run --release` on each level, which holds the figures to `runs/signoff.csv`, and a hand-off manifest that names the release run and its commit |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
 
 `build/` holds every output; it may be a link to a cache folder.
