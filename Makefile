@@ -102,7 +102,8 @@ $(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_RESULTS)/3_place.odb \
 	$(CHANNEL_ORFS) do-cts
 
 $(CHANNEL_RESULTS)/5_1_grt.odb: $(CHANNEL_RESULTS)/4_cts.odb \
-    $(call stamp,$(CHANNEL_STAMP)-grt,flow/common/fastroute.tcl flow/common/connect_supplies.tcl,$(CHANNEL_CONFIG),Routing)
+    $(call stamp,$(CHANNEL_STAMP)-grt,flow/common/fastroute.tcl flow/common/connect_supplies.tcl \
+      flow/pxi_channel/input_diodes.tcl,$(CHANNEL_CONFIG),Routing)
 	$(CHANNEL_ORFS) do-5_1_grt
 
 $(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_RESULTS)/5_1_grt.odb \
@@ -134,13 +135,15 @@ channel-abstract: $(CHANNEL_ABSTRACT)/pxi_channel.lef \
                   $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_ABSTRACT)/pxi_channel_$(corner).lib)
 
 $(CHANNEL_ABSTRACT)/pxi_channel_%.lib: $(CHANNEL_RESULTS)/$(CHANNEL_SOURCE).odb \
-    $(call stamp,$(CHANNEL_STAMP)-abstract,flow/common/abstract_sdc.tcl constraints/pxi_channel.sdc)
+    $(call stamp,$(CHANNEL_STAMP)-abstract,flow/common/abstract_sdc.tcl constraints/pxi_channel.sdc \
+      flow/pxi_channel/abstract_antenna.py)
 	mkdir -p $(CHANNEL_ABSTRACT)
 	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/abstract_sdc.tcl RUN_LOG_NAME_STEM=abstract_sdc_$* \
 	  CORNERS=$* ABSTRACT_FROM=$(CHANNEL_SOURCE) ABSTRACT_SOURCE=$(CHANNEL_VIEW)_$*
 	$(CHANNEL_ORFS) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=$(CHANNEL_VIEW)_$*
 	cp $(CHANNEL_RESULTS)/pxi_channel_$*.lib $@
-	cp $(CHANNEL_RESULTS)/pxi_channel.lef $(CHANNEL_ABSTRACT)/pxi_channel.lef
+	openroad -exit -no_init -no_splash -python flow/pxi_channel/abstract_antenna.py \
+	  $(CHANNEL_RESULTS)/$(CHANNEL_SOURCE).odb $(CHANNEL_RESULTS)/pxi_channel.lef $(CHANNEL_ABSTRACT)/pxi_channel.lef
 
 # One corner at a time, slow first
 $(CHANNEL_ABSTRACT)/pxi_channel_typ.lib:  $(CHANNEL_ABSTRACT)/pxi_channel_slow.lib

@@ -7,12 +7,12 @@ CHECK_TOP_RESULTS     ?= $(or $(TOP_FINAL_RESULTS),build/flow_top/results/ihp-sg
 CHECK_SIGNOFF         ?= build/signoff
 CHECK_WORK            ?= build/own_checks
 
-.PHONY: own-checks check-scan check-reset check-flat check-outline check-ir
+.PHONY: own-checks check-scan check-reset check-flat check-outline check-ir check-antenna
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) \
-	  check-scan check-reset check-flat check-outline check-ir
+	  check-scan check-reset check-flat check-outline check-ir check-antenna
 
 # Scan shift through every chain of each level
 check-scan:
@@ -40,3 +40,7 @@ check-outline:
 check-ir:
 	python3 scripts/ir_total.py $(CHECK_SIGNOFF)/pxi_channel/report.json \
 	  $(CHECK_SIGNOFF)/pxi_top/report.json
+
+# Antenna rules across the partition edges, on the merged top layout
+check-antenna:
+	scripts/antenna_strict.sh $(CHECK_TOP_RESULTS)/6_final.gds pxi_top $(CHECK_WORK)/antenna

@@ -82,6 +82,17 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     incr ::margin_diode_count
     [$diode findITerm A] connect $net
     lassign [$inst getLocation] x y
+
+    # A macro's pin can lie far from its origin
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm [file tail $pin_name]]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm [string map {\\ {}} [file tail $pin_name]]]
+      }
+      if {$iterm ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     dict set diode_nets [$net getName] $net

@@ -2,14 +2,12 @@
 # antenna_cells.tcl    Diodes at the partition boundaries
 # ------------------------------------------------------------------
 
-# The partition abstract gives no antenna areas, so the router's own check
-# passes nets across a partition edge that break the rule in the GDS. A
-# diode is placed outside every partition input pin and beside every top
-# gate that a partition output drives.
+# A diode is placed beside every top gate that a partition output drives,
+# so that the gate does not depend on a driver that the top reaches only
+# through the partition's pin. The partition carries a diode behind each
+# of its input pins, and its LEF gives their areas.
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-set offset [expr {round(2.0 * $dbu)}]
 
 # Partitions by query
 set partitions {}
@@ -34,26 +32,9 @@ proc add_pin_diode {block master net x y} {
 
 set ::diode_count 0
 foreach partition $partitions {
-  set box [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-
-    # Input pin: a diode just outside the nearest edge
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        error "antenna_cells.tcl: [$partition getName]/[[$iterm getMTerm] getName] has no shape"
-      }
-      set edges [list \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]] \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y]]
-      lassign [lindex [lsort -integer -index 0 $edges] 0] distance diode_x diode_y
-      add_pin_diode $block $diode $net $diode_x $diode_y
-      continue
-    }
 
     # Output pin: a diode beside each gate that it drives
     if {[$iterm isOutputSignal]} {
