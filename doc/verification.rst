@@ -278,11 +278,11 @@ resets     160,000 cycles with 127 core resets of 4 to 12 cycles (4 cycles  1.1 
 ========== ================================================================ ============
 
 To show that the checks fail, each run was made on a copy of the bench
-whose resampler rounding constant was 4,096 instead of 8,192. Both failed on
-the first pixel that the change moved, the traffic run with ``BENCH FAIL
-pixel 121f, expected 121e`` at edge 748. A copy with a normalizer constant
-of 2,047 instead of 2,048 failed the traffic run at edge 32,378 (``pixel
-92e0, expected 92df``).
+whose resampler rounding constant was 4,096 instead of 8,192 (run 27 of
+runs/). Both failed on the first pixel that the change moved, the traffic
+run with ``BENCH FAIL pixel 121f, expected 121e`` at edge 748. A copy with a
+normalizer constant of 2,047 instead of 2,048 failed both runs, the traffic
+run at edge 32,378 (``pixel 92e0, expected 92df``).
 
 5. Results
 ==========
@@ -319,23 +319,28 @@ of the top names ``pxi_channel`` as a macro and the ``macros`` list of
 
 ``scripts/read_latency.sh`` on the same RTL prints
 ``FIGURE read_latency_cycles 4`` over 98,304 checked reads of the four line
-buffers, with no data mismatch. To show that the script fails, it was run on
-a copy of the RTL with one more register stage between the read index and
-the SRAM address (and the RTL's own latency assertion moved with it). The
-monitor then reported ``read took 5 cycles`` in channel 0 and the script
-exited with status 1.
+buffers, with no data mismatch (run 26). To show that the script fails, it
+was run on a copy of the RTL with one more register stage between the read
+index and the SRAM address, with the line buffer's latency assertion moved
+with it (run 27). The monitor then reported ``read took 5 cycles`` in
+channel 0 and the script exited with status 1.
 
-The checks of the bench were each seen to fail once on changed case files:
-one changed word of the fourth workload line (reported with its pixel,
-channel, expected and seen values), a changed frame of one line in the drops
-run (``pix_sof`` missing on the first word), and an expected ``DROPPED``
-count one higher than the design's. The cases of the line-start boundary
-were generated once more from a model that took starts up to E' + 1 only,
-and once from one that took them up to E' + 3. The tracker run failed in
-both cases, first on the line that the design started at 40698 (reported as
-a mismatch against the next expected line, of 41000), then on the line of
-41448, which the design cancelled. A model that let ``DROPPED`` wrap at
-16 bits made the run fail on the read at 114400 (65,535 seen, 71 expected).
+The checks of the bench were each seen to fail once on changed case files
+(run 27), as follows.
+
+* One changed word of the fourth workload line, reported with its pixel,
+  channel, expected and seen values.
+* A changed frame of one line in the drops run (``pix_sof`` missing on the
+  first word).
+* An expected ``DROPPED`` count one higher than the design's.
+
+The cases of the line-start boundary were generated once more from a model
+that took starts up to E' + 1 only, and once from one that took them up to
+E' + 3. The tracker run failed in both cases, first on the line that the
+design started at 40698 (reported as a mismatch against the next expected
+line, of 41000), then on the line of 41448, which the design cancelled. A
+model that let ``DROPPED`` wrap at 16 bits made the run fail on the read at
+114400 (65,535 seen, 71 expected).
 
 5.1 Mutants
 -----------

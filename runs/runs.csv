@@ -27,3 +27,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 25,pxi_channel,signoff (clean checkout),0.303,0.0,0.058,0,0,185397,13599,53dc174
 25,pxi_top,eco (clean checkout),0.06,,0.02,0,0,,,53dc174
 25,pxi_top,signoff (clean checkout),0.134,0.0,0.021,0,0,347187,15605,53dc174
+27,both,negative tests (benches and read latency),,,,,,,,78f44f6
+28,both,negative tests (own checks),,,,,,,,7a02431
