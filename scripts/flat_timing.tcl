@@ -126,7 +126,7 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set loads {}
-  if {[llength $net]} {
+  if {[llength $net] && $net ne "NULL"} {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
     if {![llength $loads]} {
       set loads [get_ports -quiet -of_objects $net -filter "direction == output"]
