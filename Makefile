@@ -136,14 +136,15 @@ channel-abstract: $(CHANNEL_ABSTRACT)/pxi_channel.lef \
 
 $(CHANNEL_ABSTRACT)/pxi_channel_%.lib: $(CHANNEL_RESULTS)/$(CHANNEL_SOURCE).odb \
     $(call stamp,$(CHANNEL_STAMP)-abstract,flow/common/abstract_sdc.tcl constraints/pxi_channel.sdc \
-      flow/pxi_channel/abstract_antenna.py)
+      flow/common/abstract_antenna.py)
 	mkdir -p $(CHANNEL_ABSTRACT)
 	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/abstract_sdc.tcl RUN_LOG_NAME_STEM=abstract_sdc_$* \
 	  CORNERS=$* ABSTRACT_FROM=$(CHANNEL_SOURCE) ABSTRACT_SOURCE=$(CHANNEL_VIEW)_$*
 	$(CHANNEL_ORFS) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=$(CHANNEL_VIEW)_$*
 	cp $(CHANNEL_RESULTS)/pxi_channel_$*.lib $@
-	openroad -exit -no_init -no_splash -python flow/pxi_channel/abstract_antenna.py \
-	  $(CHANNEL_RESULTS)/$(CHANNEL_SOURCE).odb $(CHANNEL_RESULTS)/pxi_channel.lef $(CHANNEL_ABSTRACT)/pxi_channel.lef
+	openroad -exit -no_init -no_splash -python flow/common/abstract_antenna.py \
+	  $(CHANNEL_RESULTS)/$(CHANNEL_SOURCE).odb $(CHANNEL_RESULTS)/pxi_channel.lef $(CHANNEL_ABSTRACT)/pxi_channel.lef \
+	  --input-diodes
 
 # One corner at a time, slow first
 $(CHANNEL_ABSTRACT)/pxi_channel_typ.lib:  $(CHANNEL_ABSTRACT)/pxi_channel_slow.lib
@@ -199,13 +200,15 @@ top-abstract: $(TOP_ABSTRACT_DIR)/pxi_top.lef \
               $(foreach corner,$(CHANNEL_CORNERS),$(TOP_ABSTRACT_DIR)/pxi_top_$(corner).lib)
 
 $(TOP_ABSTRACT_DIR)/pxi_top_%.lib: $(TOP_FINAL_RESULTS)/6_final.odb \
-    $(call stamp,top-abstract-view-$(FLOW_VARIANT),flow/common/abstract_sdc.tcl constraints/pxi_top.sdc,$(TOP_CONFIG),Timing views)
+    $(call stamp,top-abstract-view-$(FLOW_VARIANT),flow/common/abstract_sdc.tcl constraints/pxi_top.sdc \
+      flow/common/abstract_antenna.py,$(TOP_CONFIG),Timing views)
 	mkdir -p $(TOP_ABSTRACT_DIR)
 	$(TOP_ORFS_ECO) run RUN_SCRIPT=flow/common/abstract_sdc.tcl RUN_LOG_NAME_STEM=abstract_sdc_$* \
 	  CORNERS=$* ABSTRACT_FROM=6_final ABSTRACT_SOURCE=6_9_abstract_$*
 	$(TOP_ORFS_ECO) do-generate_abstract CORNERS=$* ABSTRACT_SOURCE=6_9_abstract_$*
 	cp $(TOP_FINAL_RESULTS)/pxi_top_$*.lib $@
-	cp $(TOP_FINAL_RESULTS)/pxi_top.lef $(TOP_ABSTRACT_DIR)/pxi_top.lef
+	openroad -exit -no_init -no_splash -python flow/common/abstract_antenna.py \
+	  $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/pxi_top.lef $(TOP_ABSTRACT_DIR)/pxi_top.lef
 
 $(TOP_ABSTRACT_DIR)/pxi_top_typ.lib:  $(TOP_ABSTRACT_DIR)/pxi_top_slow.lib
 $(TOP_ABSTRACT_DIR)/pxi_top_fast.lib: $(TOP_ABSTRACT_DIR)/pxi_top_typ.lib

@@ -1,16 +1,16 @@
 # ------------------------------------------------------------------
-# abstract_antenna.py    Antenna areas in the partition's LEF
+# abstract_antenna.py    Antenna areas in a block's LEF
 # ------------------------------------------------------------------
 
-# OpenROAD's abstract gives a pin no antenna areas, so a router at the
-# top counts none of the gates, diodes or wires behind it. Each signal pin
-# gets the partial metal area of its net inside the partition, the gate
-# area of the cells that the net drives and the diffusion area of its
-# drivers and diodes. A diffusion area counts only from the highest layer
-# that the net uses inside, because a diode behind a jumper protects no
-# lower layer.
+# OpenROAD's abstract gives a pin no antenna areas, so a router outside
+# counts none of the gates, diodes or wires behind it. Each signal pin gets
+# the partial metal area of its net inside the block, the gate area of the
+# cells that the net drives and the diffusion area of its drivers and
+# diodes. A diffusion area counts only from the highest layer that the net
+# uses inside, because a diode behind a jumper protects no lower layer.
+# With --input-diodes, an input pin without a diode fails.
 #
-# Usage: openroad -python abstract_antenna.py DATABASE LEF_IN LEF_OUT
+# Usage: openroad -python abstract_antenna.py DATABASE LEF_IN LEF_OUT [--input-diodes]
 
 import re
 import sys
@@ -70,6 +70,7 @@ def pin_lines(bterm, dbu):
 
 def main():
     database, lef_in, lef_out = sys.argv[1:4]
+    input_diodes = "--input-diodes" in sys.argv[4:]
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
@@ -101,7 +102,7 @@ def main():
     missing = sorted(set(added) - done)
     if missing:
         sys.exit(f"abstract_antenna.py: no PIN block for {len(missing)} pins, first {missing[0]}")
-    if unprotected:
+    if input_diodes and unprotected:
         sys.exit(f"abstract_antenna.py: {len(unprotected)} input pins without a diode, first {unprotected[0]}")
     open(lef_out, "w").write(text)
     print(f"abstract_antenna.py: antenna areas on {len(done)} pins")
