@@ -166,10 +166,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # After the ECO's routing, a gate pin above 80% of its antenna limit gets
 # a diode, and every net must end at 90% of its limit or less
 # (antenna_margin.tcl). The router's check alone had left a net at 199.9
-# against 200.
+# against 200. Each round's routing can push a neighbour over the share,
+# and one run still had a net at 213 after three rounds.
 export ANTENNA_REPAIR_SHARE  = 0.80
 export ANTENNA_LIMIT_SHARE   = 0.90
-export ANTENNA_ROUNDS        = 3
+export ANTENNA_ROUNDS        = 5
 
 # Plain fill only, because the decap cells break M1.b next to routed
 # Metal1 once they are placed after detailed routing.

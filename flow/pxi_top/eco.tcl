@@ -190,13 +190,15 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # ------------------------------------------------------------------
-# Electrical repair on the routed wires
+# Repair on the routed wires
 # ------------------------------------------------------------------
 
 # The first repair saw no wire on the nets that it made, and one of its
 # fanout buffers (sg13g2_buf_1) came out at 327 fF against 300 once
-# routed. The routed design is extracted again and repaired once more;
-# only the changed cells move, and only their nets are routed again.
+# routed. Routing every net again can also cost setup: one run went from
+# +0.08 to -0.10 ns. The routed design is extracted again and repaired
+# once more, electrical limits first; only the changed cells move, and
+# only their nets are routed again.
 read_extracted $spef_dir
 report_eco_figures "after routing"
 
@@ -206,6 +208,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
