@@ -14,9 +14,10 @@
 
 set -euo pipefail
 
-gds=$1
+# KLayout takes a relative report path from the layout's folder
+gds=$(realpath -m "$1")
 topcell=$2
-work=$3
+work=$(realpath -m "$3")
 
 fail() {
   echo "antenna_strict: FAIL $*"
