@@ -255,27 +255,25 @@ occur.
 4.3 Runs
 --------
 
-The two runs are below. The figures are those that the runs print in the
-sign-off command on the partition (``signoff run signoff/pxi_channel.toml
---only lock,design,bench,coverage,mutants``), with a clock period of 10 ns.
-The simulation time is the wall time that Verilator reports for the two
-runs without a mutant that this command makes of each.
+The two runs are below, with the figures that they printed in the
+partition's sign-off of the release run (run 30 of runs/), at a clock
+period of 10 ns. The cycle count is that of ``clk`` over the whole run.
 
-========== ================================================================ ============
-Run        Content                                                          Simulation
-========== ================================================================ ============
-traffic    240,000 cycles with no reset after the power-on reset, 51 lines  1.5 to 1.7 s
-           (13 of more than 512 windows), 21,215 pixels checked, 12,925
-           of them on reverse lines and 13,140 after a switch of half,
-           4,634 cycles in which a pixel was held back by a bank write
-resets     160,000 cycles with 127 core resets of 4 to 12 cycles (4 cycles  1.1 to 1.2 s
-           in three of eight), 300 to 2,000 cycles apart. The traffic goes
-           on through each reset. A pixel is placed so that its
-           coefficient word meets the last edge of the reset (108 resets),
-           and a line and a pixel begin on the first edge after it (127
-           and 103 resets). 16 resets fall while ``out_valid`` is high.
-           13,602 pixels checked, 67 pixels and 71 writes cut by a reset
-========== ================================================================ ============
+========== ================================================================ =========
+Run        Content                                                          Cycles
+========== ================================================================ =========
+traffic    No reset after the power-on reset, 51 lines (13 of more than     242,955
+           512 windows), 21,215 pixels checked, 12,925 of them on reverse
+           lines and 13,140 after a switch of half, 4,634 cycles in which
+           a pixel was held back by a bank write
+resets     127 core resets of 4 to 12 cycles (4 cycles in three of          160,709
+           eight), 300 to 2,000 cycles apart. The traffic goes on through
+           each reset. A pixel is placed so that its coefficient word
+           meets the last edge of the reset (108 resets), and a line and a
+           pixel begin on the first edge after it (127 and 103 resets).
+           16 resets fall while ``out_valid`` is high. 13,602 pixels
+           checked, 67 pixels and 71 writes cut by a reset
+========== ================================================================ =========
 
 To show that the checks fail, each run was made on a copy of the bench
 whose resampler rounding constant was 4,096 instead of 8,192 (run 27 of
@@ -287,35 +285,30 @@ run at edge 32,378 (``pixel 92e0, expected 92df``).
 5. Results
 ==========
 
-The runs below were made on the RTL of this checkout with the sign-off
-command (``signoff run signoff/pxi_top.toml --only
-lock,design,bench,coverage,mutants``), which builds the bench with Verilator
-5.046 and a clock period of 10 ns. The simulation time is the wall time that
-Verilator reports for each run on the project's build machine.
+The runs below are those of the top's sign-off in the release run (run 30
+of runs/), which builds the bench with Verilator 5.046 at a clock period of
+10 ns. The cycle count is that of ``clk`` over the whole run.
 
-============ ======= ========== ========================================================
-Run          Result  Simulation Figures and remarks
-============ ======= ========== ========================================================
-workload     pass    0.73 s     ``FIGURE line_cycles 4121``, six full lines, limit 4,200
-bounds       pass    0.51 s     16 lines, 8 with window counts 512, 300, 1,024 and 1 each
-phases       pass    0.24 s     4 lines of 256 pixels
-control      pass    0.24 s     8 lines, no drop
-resets       pass    0.37 s     one line cut by the core reset after 62 words, 58 core
-                                resets in all
-tracker      pass    1.14 s     39 lines, 65,612 starts cancelled and 3 dropped during
-                                integration, ``DROPPED`` read as 65,535
-drops        pass    0.51 s     9 lines dropped by the design and counted in ``DROPPED``
-windows      pass    0.15 s     2 starts during integration dropped and counted
-stalls       pass    0.36 s     8 lines of changing counts, no drop
-axi          pass    0.57 s     8 lines with clamped counts
-============ ======= ========== ========================================================
+============ ======= ======= ========================================================
+Run          Result  Cycles  Figures and remarks
+============ ======= ======= ========================================================
+workload     pass    87,177  ``FIGURE line_cycles 4121``, six full lines, limit 4,200
+bounds       pass    59,137  16 lines, 8 with window counts 512, 300, 1,024 and 1 each
+phases       pass    27,573  4 lines of 256 pixels
+control      pass    36,989  8 lines, no drop
+resets       pass    46,029  one line cut by the core reset after 62 words, 58 core
+                             resets in all
+tracker      pass    117,377 39 lines, 65,612 starts cancelled and 3 dropped during
+                             integration, ``DROPPED`` read as 65,535
+drops        pass    51,681  9 lines dropped by the design and counted in ``DROPPED``
+windows      pass    27,045  2 starts during integration dropped and counted
+stalls       pass    36,373  8 lines of changing counts, no drop
+axi          pass    64,723  8 lines with clamped counts
+============ ======= ======= ========================================================
 
-All ten runs together take 4.8 s of simulation (``rtl_simulation_s``). The
-workload figure is the one that the sign-off goal reads as
-``bench_line_cycles``. The same command gave 99.8% of lines and 98.2% of
-branches in coverage. Its design check failed, because the configuration
-of the top names ``pxi_channel`` as a macro and the ``macros`` list of
-``design.json`` does not.
+The workload figure is the one that the sign-off goal reads as
+``bench_line_cycles``. In the same run, coverage was 99.8% of lines and
+97.8% of branches, and the design check passed.
 
 ``scripts/read_latency.sh`` on the same RTL prints
 ``FIGURE read_latency_cycles 4`` over 98,304 checked reads of the four line
@@ -352,7 +345,8 @@ the workload alone. The counts below are caught mutants of the 30 drawn over
 all modules and of the 20 drawn in control logic, before and after the
 table-access sweep of the resets run and the short periods, boundary starts
 and pulse trains of the tracker run. The bars are 26 and 14 at both
-levels.
+levels. These draws were made with ``--only mutants`` while the cases were
+written, and they are not recorded in runs/.
 
 ================== ============== ============== ==================================
 Draw               Before         After          Caught by the new cases
@@ -372,44 +366,38 @@ bench                                            ``rst_n`` falls) and of
 
 With the top's bench alone, the partition's draw is below its bar of 26
 over all modules. The partition testbench (section 4) is therefore the
-partition's own bench, and with it the same draw reaches both bars
-(``signoff run signoff/pxi_channel.toml --only
-lock,design,bench,coverage,mutants``: 26 of 30 and 15 of 20, coverage 100%
-of lines and branches). Its other survivors survive both benches, for the
-reasons in section 6.
+bench of the partition's sign-off, and with it the same draw reaches both
+bars. Its other survivors survive both benches, for the reasons in
+section 6.
 
-The top's whole sign-off run on the final layout (run 21 of runs/) drew the
-default seed again and caught 30 of 30 over all modules and 18 of 20 in
-control logic, with 4 and 2 mutants proved equivalent. Coverage in that
-run was 99.8% of lines and 97.8% of branches.
+The release run (run 30 of runs/) drew the default seed at both levels. The
+partition's bench caught 26 of 30 over all modules and 15 of 20 in control
+logic, with 1 mutant proved equivalent, and covered 100% of lines and
+97.2% of branches. The top's bench caught 30 of 30 and 18 of 20, with 4 and
+2 mutants proved equivalent, and covered 99.8% of lines and 97.8% of
+branches.
 
 5.2 Gate-level runs
 -------------------
 
-The partition's gate-level check (``signoff run signoff/pxi_channel.toml
---only gatesim``) runs the workload with the four partitions as netlists
-and the top as RTL, on the synthesized netlist and on the final netlist,
-from three random start states and from all ones. All eight runs pass with
-``FIGURE line_cycles 4121``, in 2.4 to 2.9 s each on the synthesized netlist
-and 6.2 to 7.9 s on the final one.
+The partition's gate-level check runs ``traffic`` and ``resets`` of the
+partition testbench on the synthesized and on the final netlist, each from
+random start seeds 1 to 3 and from all ones. The top's check runs all ten
+runs of the top's testbench in the same way. All 4 and all 20 items passed
+in the release run (run 30).
 
-The check failed at first from seed 1 and from all ones with ``BENCH FAIL
-axi: write response without a write`` at the first clock edge. The AXI4-Lite
-monitor judged the slave's outputs before the power-on reset, while they
-held their random start values, so the monitor and the pixel port checks
-now start with the power-on reset.
+A gate-level run of the top's bench failed at first from seed 1 and from
+all ones with ``BENCH FAIL axi: write response without a write`` at the
+first clock edge. The AXI4-Lite monitor judged the slave's outputs before
+the power-on reset, while they held their random start values, so the
+monitor and the pixel port checks now start with the power-on reset.
 
-All ten runs were also made on the final netlist of the partition from
-random start seed 2 and from all ones, with the gate-level bench that this
-check builds. All 20 runs pass.
-
-In an RTL simulation from random start seed 2 (``+verilator+rand+reset+2``),
-the assertion ``tap_valid == read_history[3]`` of ``pxi_line_buffer`` fails
-at the first clock edge. The line buffer is still in its start state there,
-because the synchronized core reset takes two edges to reach it. The
-assertion has no guard for the time before the first reset, so an RTL run
-from a random start state can fail on it before the design has been reset.
-The gate-level runs do not contain the assertion.
+The line buffer's assertions (``tap_valid == read_history[3]`` and the bank
+check) are enabled only after the first core reset. Before it, the line
+buffer is in its random start state, because the synchronized reset takes
+two edges to reach it. The two branches of that guard are the partition's
+two uncovered branches. The gate-level runs do not contain the
+assertions.
 
 6. Not covered
 ==============
