@@ -93,7 +93,7 @@ $(CHANNEL_RESULTS)/2_floorplan.odb: $(CHANNEL_RESULTS)/1_synth.odb \
 
 $(CHANNEL_RESULTS)/3_place.odb: $(CHANNEL_RESULTS)/2_floorplan.odb \
     $(call stamp,$(CHANNEL_STAMP)-place,flow/pxi_channel/scan.tcl flow/common/scan.tcl \
-      flow/common/connect_supplies.tcl,$(CHANNEL_CONFIG),Placement)
+      flow/common/connect_supplies.tcl flow/pxi_channel/input_diodes.tcl,$(CHANNEL_CONFIG),Placement)
 	$(CHANNEL_ORFS) do-place
 
 $(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_RESULTS)/3_place.odb \
@@ -102,8 +102,7 @@ $(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_RESULTS)/3_place.odb \
 	$(CHANNEL_ORFS) do-cts
 
 $(CHANNEL_RESULTS)/5_1_grt.odb: $(CHANNEL_RESULTS)/4_cts.odb \
-    $(call stamp,$(CHANNEL_STAMP)-grt,flow/common/fastroute.tcl flow/common/connect_supplies.tcl \
-      flow/pxi_channel/input_diodes.tcl,$(CHANNEL_CONFIG),Routing)
+    $(call stamp,$(CHANNEL_STAMP)-grt,flow/common/fastroute.tcl flow/common/connect_supplies.tcl,$(CHANNEL_CONFIG),Routing)
 	$(CHANNEL_ORFS) do-5_1_grt
 
 $(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_RESULTS)/5_1_grt.odb \

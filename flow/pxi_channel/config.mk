@@ -70,6 +70,7 @@ export PDN_TCL             = $(CHANNEL_FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN     = 0
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/scan.tcl
+export PRE_DETAIL_PLACE_TCL  = $(CHANNEL_FLOW_DIR)/input_diodes.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAINS           = 2
 
@@ -98,7 +99,6 @@ export HOLD_SLACK_MARGIN      = 0.10
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(CHANNEL_FLOW_DIR)/input_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 # ------------------------------------------------------------------

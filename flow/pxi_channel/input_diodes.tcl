@@ -3,17 +3,17 @@
 # ------------------------------------------------------------------
 
 # The top's wires reach the input pins from outside, where neither level's
-# router sees the other's share of the net. The top's rows above the pins
-# are full of port registers, so a diode there was legalized up to 140 um
-# away and could end up behind a jumper. A diode just inside each input
-# pin keeps the gates behind it safe from any wire that the top brings.
+# router sees the other's share of the net. A diode placed later than here
+# was legalized up to 60 um away, because hold buffers fill the edge rows,
+# and its net then joined it above the layer on which the top arrived. So
+# each input pin gets its diode in the row under it before legalization,
+# and the diode stays fixed there.
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set core   [$block getCoreArea]
 set height [$diode getHeight]
 
-set count 0
+set diodes {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} continue
   set net [$bterm getNet]
@@ -21,24 +21,29 @@ foreach bterm [$block getBTerms] {
 
   # First row inside the edge of the pin
   set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$diode getWidth] / 2}]
   if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
     set y [expr {[$core yMax] - $height}]
   } else {
     set y [$core yMin]
   }
 
-  set inst [odb::dbInst_create $block $diode "input_diode_$count"]
+  set inst [odb::dbInst_create $block $diode "input_diode_[llength $diodes]"]
   [$inst findITerm A] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  incr count
+  lappend diodes $inst
 }
-if {!$count} {
+if {![llength $diodes]} {
   error "input_diodes.tcl: no input pin"
 }
-puts "input_diodes.tcl: $count diodes at the input pins"
 
 global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-check_placement -verbose
+foreach inst $diodes {
+  $inst setPlacementStatus FIXED
+}
+puts "input_diodes.tcl: [llength $diodes] diodes at the input pins, fixed"
