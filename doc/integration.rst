@@ -278,15 +278,16 @@ metal fill          The flow adds no metal fill, and sign-off did not run the
                     the LEF obstructs the whole outline.
 antenna, margin     The flow gives a diode to every gate pin above 80% of
                     its antenna limit and fails if a net ends above 90%.
-                    Its report gives 159.3 (partition) and 159.8 (top) at
-                    worst against 200 (run 25). The kit's own antenna deck
-                    was not run on the block, and the chip's run of it
-                    covers the block too.
-antenna, pins       Neither LEF carries antenna areas. The top's antenna check
-                    left out the nets into the partitions' inputs for that
-                    reason (run 25). The chip's router cannot see the gates
-                    behind the pins of the block either, and antennas across
-                    the boundary must be checked on the flat layout.
+                    Its report gives RATIO_CH (partition) and RATIO_TOP (top)
+                    at worst against 200 (run RUN).
+antenna, pins       The LEF of the block gives each signal pin its partial
+                    metal area inside, the gate area behind it and the
+                    diffusion area of its drivers and diodes (section 8).
+                    Inputs carry no diode at the top level, so the chip's
+                    router must protect the gates behind them. The kit's
+                    antenna deck counts a driver that joins a net only
+                    through a higher metal, and the block was checked with
+                    a copy that counts drawn diodes only (section 7).
 IR drop             The block's figures assume an ideal supply on its
                     TopMetal2 lines (section 5).
 clock balance       The ``clk`` budgets count from the block's registers
@@ -318,6 +319,17 @@ north edge. The supply pins are 14 vertical TopMetal1 lines a net, 2.20 um
 wide at a 50.4 um pitch. The partition routes signals on Metal2 to Metal5,
 and its LEF obstructs Metal1 to TopMetal1, which leaves TopMetal2 to the
 top's grid.
+
+Each of the 150 input pins has an antenna diode (``sg13g2_antennanp``) on
+its net inside the partition, in the rows nearest the pin. A wire that the
+top brings to the pin is then protected from the layer at which the net
+reaches the diode inside, which the LEF gives as the layer of its
+``ANTENNADIFFAREA``. The merged top layout was checked with the kit's
+antenna deck changed to count drawn diodes only (``make check-antenna``,
+run RUN), because the kit's deck counts a driver that joins a net only
+through a higher metal. On the layout of run 26, before the diodes moved
+inside, that check found one partition input at a cumulative ratio of 253
+against 200 (run 29).
 
 The partition ports other than the clock, the reset and the test pins are
 registered inside. The ports are timed with 6 ns outside and 4 ns inside,
@@ -357,14 +369,15 @@ timed again by flat timing.
 ``make handoff`` (``scripts/handoff.sh``) collects eight files for each
 level into ``build/handoff/pxi_channel`` and ``build/handoff/pxi_top``, and
 writes ``build/handoff/MANIFEST.txt`` with the size and SHA-256 checksum of
-each file and the commit that made it. It fails on a missing or empty view.
-The files are listed below.
+each file and the commit and run that made it. It fails on a missing or
+empty view. The files are listed below.
 
 ====================  ===========================================================
 File                  Content
 ====================  ===========================================================
 ``LEVEL.gds``         layout, the top's with the partition and SRAM layouts merged
-``LEVEL.lef``         abstract with signal pins, supply pins and obstructions
+``LEVEL.lef``         abstract with signal pins, supply pins, obstructions and each
+                      signal pin's antenna areas
 ``LEVEL_slow.lib``    timing view in ``func`` at 1.08 V and 125 C
 ``LEVEL_typ.lib``     timing view in ``func`` at 1.20 V and 25 C
 ``LEVEL_fast.lib``    timing view in ``func`` at 1.32 V and -40 C

@@ -44,6 +44,6 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $diodes {
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 }
 puts "input_diodes.tcl: [llength $diodes] diodes at the input pins, fixed"
