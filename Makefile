@@ -102,7 +102,8 @@ $(CHANNEL_RESULTS)/4_cts.odb: $(CHANNEL_RESULTS)/3_place.odb \
 	$(CHANNEL_ORFS) do-cts
 
 $(CHANNEL_RESULTS)/5_1_grt.odb: $(CHANNEL_RESULTS)/4_cts.odb \
-    $(call stamp,$(CHANNEL_STAMP)-grt,flow/common/fastroute.tcl flow/common/connect_supplies.tcl,$(CHANNEL_CONFIG),Routing)
+    $(call stamp,$(CHANNEL_STAMP)-grt,flow/common/fastroute.tcl flow/common/connect_supplies.tcl \
+      flow/pxi_channel/clock_diode.tcl,$(CHANNEL_CONFIG),Routing)
 	$(CHANNEL_ORFS) do-5_1_grt
 
 $(CHANNEL_RESULTS)/5_route.odb: $(CHANNEL_RESULTS)/5_1_grt.odb \

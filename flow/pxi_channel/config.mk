@@ -99,6 +99,7 @@ export HOLD_SLACK_MARGIN      = 0.10
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(CHANNEL_FLOW_DIR)/clock_diode.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 # ------------------------------------------------------------------

@@ -13,9 +13,12 @@ set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set core   [$block getCoreArea]
 set height [$diode getHeight]
 
+# The clock port's diode comes after the tree (clock_diode.tcl), because
+# the tree builder's latency balancing stops on a cell without an output
+# (a segmentation fault after ODB-0047).
 set diodes {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $::env(CLOCK_PORT)} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
 
