@@ -172,6 +172,9 @@ export ANTENNA_REPAIR_SHARE  = 0.80
 export ANTENNA_LIMIT_SHARE   = 0.90
 export ANTENNA_ROUNDS        = 5
 
+# Repair rounds on the routed wires of the ECO, until one changes nothing
+export ECO_REPAIR_ROUNDS     = 3
+
 # Plain fill only, because the decap cells break M1.b next to routed
 # Metal1 once they are placed after detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

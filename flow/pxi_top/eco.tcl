@@ -196,34 +196,44 @@ for {set round 1} {$round <= 2} {incr round} {
 # The first repair saw no wire on the nets that it made, and one of its
 # fanout buffers (sg13g2_buf_1) came out at 327 fF against 300 once
 # routed. Routing every net again can also cost setup: one run went from
-# +0.08 to -0.10 ns. The routed design is extracted again and repaired
-# once more, electrical limits first; only the changed cells move, and
-# only their nets are routed again.
+# +0.08 to -0.10 ns. The routed design is extracted again and repaired,
+# electrical limits first; only the changed cells move, and only their
+# nets are routed again. A round's new wires can overload a buffer in
+# turn (335 fF on a reset fanout buffer after one round), so the rounds
+# go on until a repair changes nothing, up to ECO_REPAIR_ROUNDS.
 read_extracted $spef_dir
 report_eco_figures "after routing"
 
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  set old_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-puts "eco.tcl: [llength $changed] cells new or resized on the routed wires"
-if {[llength $changed]} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  puts "eco.tcl: round $round, [llength $changed] cells new or resized on the routed wires"
+  if {![llength $changed]} {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    break
+  }
+
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -246,12 +256,7 @@ if {[llength $changed]} {
   }
   detailed_route {*}$route_args
   read_extracted $spef_dir
-  report_eco_figures "after the repair on routed wires"
-} else {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
+  report_eco_figures "after repair round $round on routed wires"
 }
 
 # Diodes for a margin, and the flow's antenna report
