@@ -15,7 +15,7 @@ SRAMs and four placements of the channel partition ``pxi_channel``
 1.1 Outline
 -----------
 
-The outlines of the signed-off layouts are below (run 25).
+The outlines of the layouts are below (run 30).
 
 ===============  ===================  ===================  ============
 Level            Die (um)             Core (um)            Width:height
@@ -34,7 +34,7 @@ whole outline, and no chip wire may cross the block.
 Signal pins are 0.20 x 1.00 um on Metal2 on the south and north edges, and
 1.00 x 0.20 um on Metal3 on the west and east edges. They are placed by
 ``flow/pxi_top/floorplan.py``. Their order is below, with the pin centres
-taken from the final DEF of run 20.
+taken from the final DEF of run 30.
 
 =====  ======================================================  =====  ==================
 Edge   Ports in order                                          Pitch  Position (um)
@@ -123,7 +123,7 @@ at the ``clk`` pin. The chip must therefore take the mean arrival below
 as the insertion delay of the block and balance its tree, to clock the
 converters and the pixel receiver together with those registers. Any
 difference counts against the budgets of section 1.3. The figures are from
-the sign-off report of run 25, counted from the ``clk`` port behind the
+the sign-off report of run 30, counted from the ``clk`` port behind the
 ``sg13g2_buf_4`` that the SDC places there. The spread is the largest
 distance of a port register from the mean, which sign-off holds to 0.5 ns,
 and the clock-pin slew is held to 150 ps at the typical corner.
@@ -131,11 +131,11 @@ and the clock-pin slew is held to 150 ps at the typical corner.
 =========================================  ========  ========  ========
 Figure                                     slow      typical   fast
 =========================================  ========  ========  ========
-``clk`` mean arrival, ``func``             3.705 ns  2.368 ns  1.648 ns
-``clk`` mean arrival, ``shift``            3.668 ns  2.346 ns  1.631 ns
-``cfg_clk`` mean arrival                   3.219 ns  2.080 ns  1.423 ns
-``clk`` port registers, spread, ``func``   0.388 ns  0.239 ns  0.161 ns
-clock-pin slew, worst                                70 ps
+``clk`` mean arrival, ``func``             3.725 ns  2.382 ns  1.658 ns
+``clk`` mean arrival, ``shift``            3.699 ns  2.368 ns  1.647 ns
+``cfg_clk`` mean arrival                   3.384 ns  2.203 ns  1.512 ns
+``clk`` port registers, spread, ``func``   0.389 ns  0.239 ns  0.161 ns
+clock-pin slew, worst                                98 ps
 =========================================  ========  ========  ========
 
 The chip should drive ``clk`` at least as strongly as a ``sg13g2_buf_4``.
@@ -186,7 +186,7 @@ interface and registers document, section 4.3).
 All flops are on scan chains, and each clock gate takes ``test_mode`` on
 its test enable. The twelve chains run from ``scan_in`` to ``scan_out`` on
 the west edge. Their lengths below were traced on the final netlists by
-``scripts/scan_shift.py`` in run 25.
+``scripts/scan_shift.py`` in run 30.
 
 ===============================  ===================  ========================
 Bits                             Chains in            Flops a chain
@@ -199,7 +199,7 @@ Shifting needs ``test_mode`` and ``scan_en`` high, both resets held high and
 ``clk`` at 40 ns. The same script shifted the final netlists in this way for
 1,454 cycles, with the inputs changed and the outputs sampled at the falling
 edge of ``clk``, and each chain returned its pattern after as many cycles as
-it has flops (run 25). The longest chain loads in 718 cycles, 28.7 us. Scan
+it has flops (run 30). The longest chain loads in 718 cycles, 28.7 us. Scan
 ports have 40% of the period, 16 ns, on each side.
 
 Of the test modes, only the shift is signed off. A capture cycle
@@ -212,7 +212,7 @@ flow of the chip.
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply
 pins are the 10 um TopMetal2 lines of the top's grid, which run east and
-west over the whole width. They are listed below from the LEF of run 20, by
+west over the whole width. They are listed below from the LEF of run 30, by
 the lower edge of each line.
 
 =======  ======  ==================================================================
@@ -228,12 +228,12 @@ The straps of both nets and the ``VDD`` ring lines reach from x 0.74 to
 3,987.58 um, and the ``VSS`` ring lines from 16.74 to 3,971.58 um. The chip
 must join its grid to these lines on TopMetal2 at the west and east edges.
 Inside, they feed vertical TopMetal1 straps (4.0 um at a 75.6 um pitch) and
-the supply pins of the partitions. TopMetal2 carries power only, and run 25
+the supply pins of the partitions. TopMetal2 carries power only, and run 30
 has no signal wire on it.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is
 wider than 5 um and they run side by side for more than 50 um. The closest
-such pair in the block is 6.000 um apart (``make top-grid-check``, run 25).
+such pair in the block is 6.000 um apart (``make top-grid-check``, run 30).
 The ring lines on the south and north edges lie 0.74 um inside the die. A
 wide chip line that runs along those edges must therefore stay at least
 4.26 um outside the block.
@@ -242,31 +242,31 @@ Sign-off takes the static IR drop with an ideal supply on the pins of each
 level, the partition's TopMetal1 lines and the top's TopMetal2 lines, under
 the power of its workload run. The drops of the two levels add, and the
 specification shares its 3% per rail as 1.5% for each level. The figures
-are below, from run 25, with their sum from ``make check-ir`` on the same
+are below, from run 30, with their sum from ``make check-ir`` on the same
 run, in percent of 1.2 V.
 
 =====  =================  ================  ================  =================
 Rail   Partition          Top               Sum               Left of 3%
 =====  =================  ================  ================  =================
-VDD    0.056% (0.68 mV)   0.064% (0.76 mV)  0.120% (1.44 mV)  2.880% (34.6 mV)
-VSS    0.048% (0.57 mV)   0.089% (1.06 mV)  0.136% (1.63 mV)  2.864% (34.4 mV)
+VDD    0.064% (0.77 mV)   0.067% (0.80 mV)  0.131% (1.57 mV)  2.869% (34.4 mV)
+VSS    0.052% (0.63 mV)   0.100% (1.20 mV)  0.152% (1.83 mV)  2.848% (34.2 mV)
 =====  =================  ================  ================  =================
 
 The ideal supply covers each pin line over its whole length. The drop
 along the 3,987 um TopMetal2 lines from the points where the chip feeds them
 is therefore not in these figures. It belongs to the chip's analysis
 together with the chip's grid, and the last column is what both may take if
-the chip holds the block to 3% per rail. The workload power of run 25 is
-56.1 mW at the typical corner, about 47 mA at 1.2 V. It is an estimate,
+the chip holds the block to 3% per rail. The workload power of run 30 is
+55.9 mW at the typical corner, about 47 mA at 1.2 V. It is an estimate,
 because its activity comes from a simulation without cell delays, which
-leaves out glitch power, and each partition counts with the 8.26 mW of the
-partition bench (run 25).
+leaves out glitch power, and each partition counts with the 8.21 mW of the
+partition bench (run 30).
 
 6. Left to the chip
 ===================
 
-Both levels passed sign-off (run 25), which did not cover the items
-below. The chip must do or check them.
+Sign-off did not cover the items below at either level (run 30). The chip
+must do or check them.
 
 ==================  ============================================================
 Item                Reason
@@ -274,12 +274,12 @@ Item                Reason
 metal fill          The flow adds no metal fill, and sign-off did not run the
                     kit's density rules (Activ, GatPoly, Metal1 to TopMetal2)
                     at either level (``note: density was not checked``, run
-                    25). Fill over the block goes into its GDS, since
+                    30). Fill over the block goes into its GDS, since
                     the LEF obstructs the whole outline.
 antenna, margin     The flow gives a diode to every gate pin above 80% of
                     its antenna limit and fails if a net ends above 90%.
-                    Its report gives RATIO_CH (partition) and RATIO_TOP (top)
-                    at worst against 200 (run RUN).
+                    Its report gives 159.9 (partition) and 158.5 (top) at
+                    worst against 200 (run 30).
 antenna, pins       The LEF of the block gives each signal pin its partial
                     metal area inside, the gate area behind it and the
                     diffusion area of its drivers and diodes (section 8).
@@ -297,7 +297,7 @@ AXI4-Lite hold      The outputs of the block may change as soon as the
 scan capture        Only the shift is timed (section 4).
 SRAM interiors      The kit's SRAMs were black boxes in DRC and LVS at both
                     levels. The partition was a black box in the top's run
-                    (run 25) and passed its own DRC and LVS in the same run.
+                    (run 30) and passed its own DRC and LVS in the same run.
 ==================  ============================================================
 
 7. Channel partition
@@ -306,7 +306,7 @@ SRAM interiors      The kit's SRAMs were black boxes in DRC and LVS at both
 ``pxi_channel`` is hardened once and placed four times in R0, west to east
 in channel order, with 60 um plain channels between placements. Its
 lower-left corners are at x 464.16, 1,244.16, 2,024.16 and 2,804.16 um, all
-at y 90.72 um (run 20).
+at y 90.72 um (run 30).
 
 Its 169 signal pins lie on the north edge (144) and the south edge (25).
 They are 0.30 x 1.00 um and alternate between Metal2 and Metal4 at a
@@ -321,12 +321,13 @@ and its LEF obstructs Metal1 to TopMetal1, which leaves TopMetal2 to the
 top's grid.
 
 Each of the 150 input pins has an antenna diode (``sg13g2_antennanp``) on
-its net inside the partition, in the rows nearest the pin. A wire that the
-top brings to the pin is then protected from the layer at which the net
+its net inside the partition, fixed in the first rows under the pin before
+detailed placement, and the clock port's after the clock tree. A wire that
+the top brings to the pin is then protected from the layer at which the net
 reaches the diode inside, which the LEF gives as the layer of its
 ``ANTENNADIFFAREA``. The merged top layout was checked with the kit's
-antenna deck changed to count drawn diodes only (``make check-antenna``,
-run RUN), because the kit's deck counts a driver that joins a net only
+antenna deck changed to count drawn diodes only (``make check-antenna``, run
+30, no marker), because the kit's deck counts a driver that joins a net only
 through a higher metal. On the layout of run 26, before the diodes moved
 inside, that check found one partition input at a cumulative ratio of 253
 against 200 (run 29).
@@ -335,7 +336,7 @@ The partition ports other than the clock, the reset and the test pins are
 registered inside. The ports are timed with 6 ns outside and 4 ns inside,
 from the mean clock arrival at the partition's registers, which is
 1.834 ns slow, 1.152 ns typical and 0.764 ns fast behind the
-``sg13g2_buf_1`` at ``clk`` (run 25). Scan ports have 40% of the period.
+``sg13g2_buf_1`` at ``clk`` (run 30). Scan ports have 40% of the period.
 
 The clock reaches each placement from the top's tree, not from a cell at
 the pin. The partition's SDC drives ``clk`` with a ``sg13g2_buf_1``, which
@@ -344,16 +345,16 @@ behind the pin, and its sign-off names that driver. Every placement must
 deliver no more than 0.57 ns (slow) and 0.25 ns (fast) there, and ``make
 check-flat`` fails one that delivers more. The table gives what the top
 delivers at those cells, and the rising arrival there from the top's
-``clk`` port, measured by flat timing on the final databases of run 25.
+``clk`` port, measured by flat timing on the final databases of run 30.
 
 =============  ==========  ==============  ==========  ==============
 Partition      Slow (ns)   Slow arrival    Fast (ns)   Fast arrival
 =============  ==========  ==============  ==========  ==============
-u_channel0     0.119       2.015 to 2.251  0.082       0.940 to 1.060
-u_channel1     0.094       2.013 to 2.248  0.065       0.944 to 1.063
-u_channel2     0.146       2.179 to 2.431  0.102       0.950 to 1.071
-u_channel3     0.195       2.030 to 2.268  0.138       0.903 to 1.019
-all four       0.195       2.013 to 2.431  0.138       0.903 to 1.071
+u_channel0     0.110       2.127 to 2.373  0.074       1.007 to 1.133
+u_channel1     0.090       2.130 to 2.376  0.059       1.012 to 1.137
+u_channel2     0.146       2.183 to 2.436  0.098       0.953 to 1.073
+u_channel3     0.182       2.039 to 2.276  0.131       0.909 to 1.023
+all four       0.182       2.039 to 2.436  0.131       0.909 to 1.137
 limit          0.57                        0.25
 =============  ==========  ==============  ==========  ==============
 
@@ -386,11 +387,11 @@ File                  Content
 ``LEVEL.sdc``         the constraints of section 1.3, by mode
 ====================  ===========================================================
 
-The views of both levels come from the clean sign-off run (run 25), in
-which ``make signoff`` rebuilt both levels from a fresh clone and signed
-them off. The timing views are written without port drivers, each corner
-in a session of its own, and each with the views of the SRAMs and the
-partition at the same corner.
+The views of both levels come from ``make release`` on a fresh clone
+(run 30). The partition's views are signed off. The top's are not, because
+its reset tree missed setup and load capacitance in that run (the README
+and ``signoff/pending``). Run 26 made signed-off views of both levels at
+commit 7a02431, whose layout carries the antenna fault of run 29.
 
 The SDC takes its mode from ``SIGNOFF_MODE`` (``func`` or ``shift``) in the
 environment and holds the test pins by case analysis. It sources ``sdc.tcl``
@@ -407,14 +408,14 @@ The figures that rest on a model and not on the full layout are below.
 =============================  ===========================================================
 Figure                         Model
 =============================  ===========================================================
-top timing, run 25             The partitions enter as their abstract Liberty views.
+top timing, run 30             The partitions enter as their abstract Liberty views.
                                Paths inside a partition are timed by its own sign-off
-                               and by flat timing (run 25).
+                               and by flat timing (run 30).
 top Liberty views              Scan bits 0 to 7 and the paths through the partitions rest
                                on the partitions' abstract views.
-power, run 25                  Each partition counts with the power of its own run, and
+power, run 30                  Each partition counts with the power of its own run, and
                                the activity has no cell delays (section 5).
-IR drop, run 25                An ideal supply on the pin lines of each level (section 5).
+IR drop, run 30                An ideal supply on the pin lines of each level (section 5).
 =============================  ===========================================================
 
 No figure rests on a typical-only SRAM model. The kit gives Liberty at the

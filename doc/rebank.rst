@@ -60,32 +60,33 @@ register. Address and enable reach the macro from a register one stage
 earlier, with room left for hold buffers, because the macro's address hold
 time is about 0.85 ns at the slow corner.
 
-5. Figures of the clean sign-off run
-====================================
+5. Figures of the release run
+=============================
 
-The partition's sign-off in run 25 gave the worst slack below at each SRAM
-pin group of the line buffer, in ns, functional mode, with extracted
-parasitics and 5% on-chip variation. Paths from ``A_DOUT`` end at the
-capture registers; the others end at the macro's pins.
+The partition's sign-off in the release run (run 30) gave the worst slack
+below at each SRAM pin group of the line buffer, in ns, in functional mode,
+with extracted parasitics and 5% on-chip variation. Paths from ``A_DOUT``
+end at the capture registers, and the others end at the macro's pins.
 
 ===========================  =========  =========  =========  =========
 Path                         Setup,     Hold,      Setup,     Hold,
                              slow       slow       fast       fast
 ===========================  =========  =========  =========  =========
-``A_DOUT`` to capture        +2.142     +5.715     +6.927     +2.058
-address (``A_ADDR``)         +7.763     +0.451     +8.891     +0.102
-memory enable (``A_MEN``)    +7.239     +0.438     +8.669     +0.083
-read enable (``A_REN``)      +7.616     +0.362     +8.806     +0.060
-write enable (``A_WEN``)     +7.670     +0.766     +8.843     +0.262
-write data (``A_DIN``)       +7.510     +0.308     +8.815     +0.063
+``A_DOUT`` to capture        +2.151     +5.686     +6.926     +2.047
+address (``A_ADDR``)         +7.728     +0.384     +8.890     +0.080
+memory enable (``A_MEN``)    +7.238     +0.518     +8.672     +0.140
+read enable (``A_REN``)      +7.623     +0.437     +8.811     +0.119
+write enable (``A_WEN``)     +7.677     +0.823     +8.849     +0.285
+write data (``A_DIN``)       +7.344     +0.261     +8.774     +0.051
 ===========================  =========  =========  =========  =========
 
-The read path has 2.1 ns of setup margin at the slow corner, against the
+The read path has 2.2 ns of setup margin at the slow corner, against the
 2.8 ns that section 4 gives before routing. At the fast corner the hold
-margins at the macro's inputs are 0.06 to 0.26 ns; the flow repairs hold to
-0.1 ns on its estimated wires, and the extracted wires take part of it.
+margins at the macro's inputs are 0.05 to 0.29 ns. The flow repairs hold to
+0.1 ns on its estimated wires, and the extracted wires take part of that.
 
-In the same run, ``scripts/read_latency.sh`` measured a read latency of 4
-cycles (limit 4) on the top's bench under the sustained workload, and the
-withdrawn-macro check read 62 views of both levels (netlists, DEFs,
-databases and GDS files) and found the macro's name in none.
+In the same run, ``scripts/read_latency.sh`` measured a read latency of
+4 cycles (limit 4) on the top's bench under the sustained
+workload, and the withdrawn-macro check read 62 views of both
+levels (netlists, DEFs, databases and GDS files) and found the macro's name
+in none of them.

@@ -29,3 +29,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 25,pxi_top,signoff (clean checkout),0.134,0.0,0.021,0,0,347187,15605,53dc174
 27,both,negative tests (benches and read latency),,,,,,,,78f44f6
 28,both,negative tests (own checks),,,,,,,,7a02431
+26,pxi_channel,release candidate (signoff --release),0.303,0.0,0.058,0,0,185397,13599,7a02431
+26,pxi_top,release candidate (signoff --release),0.134,0.0,0.021,0,0,347187,15605,7a02431
+29,pxi_channel,trial 1 signoff (input diodes before global route),0.236,0.0,0.058,,,186067,13720,cb7364d
+29,pxi_top,trial 2 signoff without drc (ECO setup repair),0.171,,0.031,,,343760,,d4c3d19
+30,pxi_channel,release run (signoff --release),0.215,0.0,0.040,0,0,186079,13723,63cd752
+30,pxi_top,release run (signoff --release; slack and electrical fail),-0.761,-1.113,0.048,0,0,343074,15014,63cd752
+31,pxi_top,ECO repair rounds on run 30's build (signoff timing and electrical only),0.216,,0.048,,,343090,,21fc13c

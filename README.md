@@ -10,94 +10,112 @@ coefficient tables, and merges the four channels onto one 16-bit pixel port.
 The channel partition `pxi_channel` is hardened once and placed four times in
 the top `pxi_top`.
 
-![Top level, routed, with the four partitions and the three tables on the north edge](doc/images/pxi_top.png)
+![Top level, routed (run 30), with the four partitions and the three tables on the north edge](doc/images/pxi_top.png)
 
 ## Status
 
-Both levels are signed off from a clean checkout. `make signoff` on a
-fresh clone of commit 53dc174 with an empty `build/` (run 25) rebuilt
-the partition and the top from RTL to GDS, the top's ECO stage included,
-and gave SIGNOFF PASS at both levels (`signoff run signoff/pxi_channel.toml
---record`, 28 checks passed, and `signoff run
-signoff/pxi_top.toml --record`, 29 checks passed). Every own check
-passed in the run except flat timing, which failed on a port path that it
-should have left to sign-off; the corrected script (commit 5c63248) passes
-on the same build, as listed below. Nothing is pending; the remaining
-weaknesses are listed below.
+Release 1.0 has not been made. `make release` runs `make signoff` on a
+fresh clone with an empty `build/`, with `signoff run signoff/NAME.toml
+--release` at each level, the hand-off views and every own check. It was
+run twice.
 
-The targets of the requirements are compared with the results of run 25
-below. Bench figures come from the same run and from `make ci`.
+- Run 26, commit 7a02431: SIGNOFF PASS at both levels (30 and 31 checks,
+  `lock` and `record` included), every own check of that commit passed, and
+  `make handoff` wrote the 16 views with their manifest. The strict antenna
+  check that was written afterwards (`make check-antenna`) fails on that
+  layout. One partition input, `coef_word[12]` of `u_channel0`, reaches a
+  cumulative antenna ratio of 253 against 200 on Metal4, because the top's
+  wire joins its driver and diode only through a Metal5 jumper. Neither
+  sign-off nor the kit's own antenna deck sees it (runs/29). The commit was
+  therefore not released.
+- Run 30, commit 63cd752, places an antenna diode inside the partition under
+  each input pin and gives both LEFs their pins' antenna areas.
+  `pxi_channel` gave SIGNOFF PASS (30 checks). `pxi_top` gave SIGNOFF FAIL
+  on `slack` (setup -0.761 ns and recovery -0.483 ns, both from the core
+  reset synchronizer through the reset fanout tree), `electrical` (335 fF
+  on a reset fanout buffer and 337 fF on a broadcast register, against
+  300 fF) and `record`. The ECO's single repair round on the routed wires
+  had made that buffer, and its new wires overloaded it. Flat timing failed
+  on the same reset path (-1.233 ns). The strict antenna check found no
+  marker on this layout, so the diodes closed the antenna fault of run 26.
+- The ECO now repeats its repair on the routed wires until a round changes
+  nothing (commit 21fc13c). Run on the build of run 30 (run 31), its second
+  round closed the reset tree: sign-off gave setup +0.216 ns and hold
+  +0.048 ns. One capacitance violation remains, 337.3 fF on
+  `u_broadcast_pair01.win_end_out[1]` against 300 fF, which the resizer
+  reports and leaves. No whole run has been made with this ECO.
 
-| Target | Limit | Partition | Top | Source |
-|---|---|---|---|---|
-| setup, slow corner, 10 ns | slack >= 0 | +0.303 ns | +0.134 ns | signoff slack |
-| hold, slow, typical and fast corners | slack >= 0 | +0.275, +0.138, +0.058 ns | +0.096, +0.057, +0.021 ns | signoff slack |
-| scan shift mode, 40 ns | slack >= 0 | setup +22.24 ns, hold +0.058 ns | setup +4.698 ns, hold +0.021 ns | signoff slack |
-| flat timing, both levels | slack >= 0 | | setup +0.134 ns, hold +0.021 ns, boundary hold +0.057 ns | `make check-flat` |
-| clock at each partition's `clk` | at most 0.57 ns slow, 0.25 ns fast | | 0.195 ns, 0.138 ns | `make check-flat` |
-| line readout, workload | at most 4,200 cycles | | 4,121 cycles | bench `line_cycles` |
-| line-buffer read latency | at most 4 cycles | 4 cycles | | `scripts/read_latency.sh` |
-| output against the model | bit for bit | 2 of 2 runs, 4 of 4 gate-level | 10 of 10 runs, 20 of 20 gate-level | signoff bench, gatesim |
-| partition utilization | 52% | 51.9% | | signoff placement |
-| partition outline | about 1.4:1, at most 722,000 um2 | 720.00 x 1,001.70 um (1.39:1) | | `scripts/check_outline.py`, signoff goals |
-| top outline | about 2.5:1, at most 6,370,000 um2 | | 3,988.32 x 1,595.16 um (2.50:1) | `scripts/check_outline.py`, signoff goals |
-| plain channels | at most 60 um | | 60.00 um | `scripts/check_outline.py` |
-| static IR drop | 3% a rail, 1.5% each level | VDD 0.056%, VSS 0.048% | VDD 0.064%, VSS 0.089%; sum 0.120% and 0.136% | signoff ir, `scripts/ir_total.py` |
-| TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | `make top-grid-check` |
-| withdrawn 1,024 x 16 macro | absent | absent | absent (62 views read) | `scripts/check_withdrawn_macro.py` |
-| DRC, LVS | clean | clean, clean | clean (862 rules, main and extra), clean | signoff drc, lvs |
-| antenna | clean | clean | clean | signoff antenna |
-| antenna margin, router's report | at most 180 of 200 | 159.3 | 159.8 | flow `antenna_ratios.txt` |
-| slew and capacitance | Liberty limits | clean | clean | signoff electrical |
-| clock slew at register pins | 150 ps, typical | 73 ps | 70 ps | signoff clocks |
-| mutants | 26 of 30, 14 of 20 | 26, 15 | 30, 18 | signoff mutants |
-| coverage, lines and branches | 90% | 100%, 97.2% | 99.8%, 97.8% | signoff coverage |
-| scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops | `scripts/scan_shift.py` |
-| four-state reset run | no unknown control output | | pass on RTL and final netlist | `scripts/reset_xcheck.py` |
-| cells, synthesis (placed) | planned 17,000 and 11,000 | 11,586 (13,599) | 8,375 (15,605) | signoff size, placement |
+The open items stand in `signoff/pending`. The targets of the requirements
+are compared below with run 30, and with run 26 for the top where run 30
+missed. Bench figures are the same in both runs, since the RTL is frozen.
+
+| Target | Limit | Partition, run 30 | Top, run 30 | Top, run 26 | Source |
+|---|---|---|---|---|---|
+| setup, slow corner, 10 ns | slack >= 0 | +0.215 ns | **-0.761 ns** | +0.134 ns | signoff slack |
+| recovery, slow corner | slack >= 0 | met | **-0.483 ns** | met | signoff slack |
+| hold, slow, typical and fast corners | slack >= 0 | +0.225, +0.111, +0.040 ns | +0.164, +0.101, +0.048 ns | +0.096, +0.057, +0.021 ns | signoff slack |
+| scan shift mode, 40 ns | slack >= 0 | setup +22.22 ns, hold +0.040 ns | setup +4.517 ns, hold +0.048 ns | setup +4.698 ns, hold +0.021 ns | signoff slack |
+| load capacitance | Liberty limits | clean | **337.2 fF of 300** | clean | signoff electrical |
+| flat timing, both levels | slack >= 0 | | **setup -1.233 ns**, hold +0.048 ns | setup +0.134 ns, hold +0.021 ns | `make check-flat` |
+| clock at each partition's `clk` | at most 0.57 ns slow, 0.25 ns fast | | 0.182 ns, 0.131 ns | 0.195 ns, 0.138 ns | `make check-flat` |
+| antennas across partition pins | ratio at most 200 | | no marker | **253** | `make check-antenna` |
+| line readout, workload | at most 4,200 cycles | | 4,121 cycles | 4,121 cycles | bench `line_cycles` |
+| line-buffer read latency | at most 4 cycles | 4 cycles | | 4 cycles | `scripts/read_latency.sh` |
+| output against the model | bit for bit | 2 of 2 runs, 4 of 4 gate-level | 10 of 10 runs, 20 of 20 gate-level | same | signoff bench, gatesim |
+| partition utilization | 52% | 52.0% | | 51.9% | signoff placement |
+| partition outline | about 1.4:1, at most 722,000 um2 | 720.00 x 1,001.70 um (1.39:1) | | same | `scripts/check_outline.py`, signoff goals |
+| top outline | about 2.5:1, at most 6,370,000 um2 | | 3,988.32 x 1,595.16 um (2.50:1) | same | `scripts/check_outline.py`, signoff goals |
+| plain channels | at most 60 um | | 60.00 um | 60.00 um | `scripts/check_outline.py` |
+| static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%; sum 0.131% and 0.152% | VDD 0.064%, VSS 0.089% | signoff ir, `scripts/ir_total.py` |
+| TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | 6.000 um | `make top-grid-check` |
+| withdrawn 1,024 x 16 macro | absent | absent | absent (62 views read) | absent (62 views) | `scripts/check_withdrawn_macro.py` |
+| DRC, LVS | clean | clean (590 rules; 862 with the extra rules), clean | clean (590 rules), clean | clean (590 rules), clean | signoff drc, lvs |
+| antenna, sign-off | clean | clean | clean | clean | signoff antenna |
+| antenna margin, router's report | at most 180 of 200 | 159.9 | 158.5 | 159.8 | flow `antenna_ratios.txt` |
+| clock slew at register pins | 150 ps, typical | 76 ps | 98 ps | 70 ps | signoff clocks |
+| mutants | 26 of 30, 14 of 20 | 26, 15 | 30, 18 | 30, 18 | signoff mutants |
+| coverage, lines and branches | 90% | 100%, 97.2% | 99.8%, 97.8% | same | signoff coverage |
+| scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops | same | `scripts/scan_shift.py` |
+| four-state reset run | no unknown control output | | pass on RTL and final netlist | pass | `scripts/reset_xcheck.py` |
+| cells, synthesis (placed) | planned 17,000 and 11,000 | 11,586 (13,723) | 8,375 (15,014) | 8,375 (15,605) | signoff size, placement |
 
 The planned cell counts are corrected in the specification (section 11):
-`TAPS` is at its maximum of 4, and no logic is added to reach a size.
+`TAPS` is at its maximum of 4, and no logic is added to reach a size. The
+partition's extra DRC rules (862 rules) were run on run 30's layout with
+`signoff run signoff/pxi_channel.toml --only drc` outside the release, which
+leaves them out above 10,000 cells, and found no marker. The top's extra
+rules took 2 h 40 min in run 25 and were not run on run 30's layout.
 
 ### Not checked and weaknesses
 
 - The density rules were not run by sign-off (`note: density was not
   checked`), since the flow adds no metal fill. Fill and its density rules
   are left to the chip (`doc/integration.rst`, section 6).
-- Sign-off's `lock` check had nothing to compare in the clean clone, since
-  the locked copy of the limits is kept outside the repository; `signoff
-  lock` passes in the working tree on the same limit files.
 - Two control mutants survive the top's bench: the retry of a table access
   through the wait state, and a window capture enable stuck at 1. Their
   reasons are in `doc/verification.rst`, section 6.
-- `make signoff` in run 25 ended with one failed own check: flat timing, as
-  committed at 53dc174, read -0.009 ns of hold on a port path (`line_dir`
-  into its synchronizer) where sign-off reads +0.021 ns at worst. Port
-  budgets count from a reference register that the top's SDC chooses when it
-  is read, and the flat analysis, which sees the partitions' registers too,
-  chooses another. The script now judges paths between registers and logs
-  port paths (commit 5c63248); rerun on the same build it passes, with the
-  port path at -0.009 ns in its log. The make target was not run again.
+- OpenROAD's antenna checker, which sign-off runs, credits a pin's
+  diffusion area on every layer, although the LEF gives the layer from
+  which it counts. A diode behind a jumper inside the partition therefore
+  passes there, and only `make check-antenna` finds such a net (runs/29).
+  That check counts drawn diodes only, so it does not credit a net's own
+  driver either.
+- The top's own input pins carry no diode. Their LEF gives the gate area
+  behind each pin, and the chip's router must protect them.
+- Flat timing logs port paths as notes and leaves them to sign-off, whose
+  reference register differs (`line_dir` read -0.009 ns of hold flat in
+  run 25, against sign-off's +0.021 ns at worst).
 - The partition is timed with a `sg13g2_buf_1` at `clk`, which covers the
   clock transition that the top delivers (0.57 ns slow and 0.25 ns fast at
-  the cells behind the pin, against 0.195 and 0.138 ns delivered at most in
-  run 25). The first clean attempt (run 24) and a preview of the second
-  found 160 ps of clock transition at two top registers, a 327 fF load and
-  0.50 ns at one partition's `clk`; the ECO stage now buffers such pins and
-  repairs once more on the routed wires (runs/24_clean_signoff.rst).
-- Sign-off's antenna check does not reach the nets into the partitions'
-  inputs, since the partition's LEF has no antenna areas; the top's flow
-  puts a diode beside each of those pins instead.
-- `make handoff` ran in run 25 and wrote all 16 views with a manifest; no
-  release has been made, since a release needs a run of its own with
-  `signoff run --release`.
+  the cells behind the pin, against 0.182 and 0.131 ns delivered at most in
+  run 30).
 
 RTL freeze: the RTL of both levels is frozen from commit e5ee80c. Later RTL
-changes need a reason from a report, a review or a failing test. The first
+changes need a reason from a report or a failing test. The first
 full pass called for one change: the top's gate-level check failed from
 random starts on the partition's read-latency assertion, which fired before
 the first reset, so the line buffer's checks now wait for it (the netlist is
-unchanged). The closure work since (runs 20 to 25) changed constraints,
+unchanged). The closure work since (runs 20 to 30) changed constraints,
 flow and checks only.
 
 ## Documents
@@ -129,10 +147,10 @@ of the platform under `build/` without the withdrawn macro.
 | `make channel-final` | partition from RTL to GDS |
 | `make channel-abstract` | partition LEF and Liberty (slow, typical, fast) |
 | `make top-final` | top from RTL to GDS, with the partition's abstract, ending with the ECO stage on extracted parasitics (`flow/pxi_top/eco.tcl`) |
-| `make own-checks` | scan shift, four-state reset run, flat timing with the clock at each partition, outlines, IR sum |
+| `make own-checks` | scan shift, four-state reset run, flat timing with the clock at each partition, outlines, IR sum, antenna rules on the merged top layout with drawn diodes only (`make check-antenna`) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, with a manifest of sizes and checksums |
-| `make signoff` | every level from RTL to GDS, `signoff run --record` on each level, and the project's own checks (about 4.5 hours) |
-| `make release` | `make signoff` with `signoff run --release` on each level, which holds the figures to `runs/signoff.csv`, and a hand-off manifest that names the release run and its commit |
+| `make signoff` | every level from RTL to GDS, `signoff run --record` on each level, and the project's own checks (about 4.5 hours, most of it the top's extra DRC rules) |
+| `make release` | `make signoff` with `signoff run --release` on each level, which holds the figures to `runs/signoff.csv` and leaves out the extra DRC rules above 10,000 cells, and a hand-off manifest that names the run and its commit (about 1 h 45 min) |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
 
 `build/` holds every output; it may be a link to a cache folder.
