@@ -37,11 +37,13 @@ The remaining item::
 
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_broadcast_pair01.win_end_out[1]$_DFF_PN0_/Q 337.3 fF (at most 300)
 
-It fails at the typical corner too (302.6 fF) and in ``shift``. Why the
-resizer leaves this register's net is not known yet. The figures of run
-26's layout had it under the limit, so it follows from the routes that this
-layout took. The next step is to read the resizer's view of that net (its
-load, its wire and whether a buffer fits near the driver) before the next
-whole run.
+It fails at the typical corner too (302.6 fF) and in ``shift``. Run 26's
+layout had it under the limit, so it follows from the routes that this
+layout took. Each round's ``repair_design`` printed ``[WARNING EST-0027] no
+estimated parasitics. Using wire load models.``, so it counted the
+violation from the extracted wires but judged its buffering without them,
+and it made no change. Why it left this net was not studied further. The
+next step is to read the resizer's view of that net (its load, its wire and
+whether a buffer fits near the driver) before the next whole run.
 
 Not run here: sign-off's other checks, the hand-off and the own checks.
