@@ -40,9 +40,9 @@ The remaining item::
 It fails at the typical corner too (302.6 fF) and in ``shift``. Run 26's
 layout had it under the limit, so it follows from the routes that this
 layout took. Each round's ``repair_design`` printed ``[WARNING EST-0027] no
-estimated parasitics. Using wire load models.``, so it counted the
-violation from the extracted wires but judged its buffering without them,
-and it made no change. Why it left this net was not studied further. The
+estimated parasitics. Using wire load models.``, found the violation and
+made no change. Whether the missing estimate is why it left this net was
+not checked. The
 next step is to read the resizer's view of that net (its load, its wire and
 whether a buffer fits near the driver) before the next whole run.
 
