@@ -173,7 +173,7 @@ export ANTENNA_LIMIT_SHARE   = 0.90
 export ANTENNA_ROUNDS        = 5
 
 # Repair rounds on the routed wires of the ECO, until one changes nothing
-export ECO_REPAIR_ROUNDS     = 3
+export ECO_REPAIR_ROUNDS     = 4
 
 # Plain fill only, because the decap cells break M1.b next to routed
 # Metal1 once they are placed after detailed routing.

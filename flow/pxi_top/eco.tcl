@@ -204,14 +204,111 @@ for {set round 1} {$round <= 2} {incr round} {
 read_extracted $spef_dir
 report_eco_figures "after routing"
 
+# repair_design finds a load limit missed on the extracted wires but
+# sizes and buffers with no model of those wires (EST-0027), so it can
+# count a net as repaired and change nothing: a broadcast register
+# (sg13g2_sdfrbpq_1, 300 fF) kept 337 fF on its 600 um net through three
+# rounds. Each net whose driver still misses its load or transition limit
+# gets a sg13g2_buf_4 (1.2 pF) beside the driver, which then drives only
+# the short wire to it. Clock nets are left to the clock sink buffers
+# above.
+proc limit_violations {checks} {
+  sta::redirect_string_begin
+  report_check_types {*}$checks -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance" "max fanout"} \
+          || [regexp {^Pin +Limit +(Slew|Cap|Fanout) +Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+) +[-0-9.]+ +[-0-9.]+( +-[0-9.]+)? +\(VIOLATED\)$} $line -> name]} {
+      error "eco.tcl: unread line in the check of limits: $line"
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+proc worst_setup_slack {} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+    error "eco.tcl: unread worst slack: $text"
+  }
+  return $slack
+}
+
+set extracted_buffers 0
+proc buffer_extracted_violators {} {
+  global extracted_buffers
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach name [limit_violations {-max_slew -max_capacitance}] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
+      error "eco.tcl: no single pin or port named $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
+    dict set nets [get_full_name $net] $net
+  }
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+      puts "eco.tcl: clock net $name misses a limit, left to the tree's own buffers"
+      continue
+    }
+    set driver NULL
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      puts "eco.tcl: $name misses a limit and has no driving cell, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name extracted_limit_buffer_$extracted_buffers -net_name extracted_limit_$extracted_buffers
+    puts "eco.tcl: $name misses a limit on its extracted wire; sg13g2_buf_4 beside its driver [[$driver getInst] getName]"
+    incr extracted_buffers
+  }
+}
+
+# A net is routed again when its pins changed or one of its cells was
+# resized. Buffers that the round removed leave their loads on the
+# driver's net, which the pin lists show.
+proc net_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set old_masters [dict create]
   foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
   }
+  set old_connections [net_connections $block]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  buffer_extracted_violators
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+
   set locked {}
   set changed {}
   foreach inst [$block getInsts] {
@@ -225,8 +322,21 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
       lappend changed $inst
     }
   }
-  puts "eco.tcl: round $round, [llength $changed] cells new or resized on the routed wires"
-  if {![llength $changed]} {
+  set rerouted [dict create]
+  dict for {name pins} [net_connections $block] {
+    if {![dict exists $old_connections $name] || [dict get $old_connections $name] ne $pins} {
+      dict set rerouted $name [$block findNet $name]
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] $net
+    }
+  }
+  puts "eco.tcl: round $round, [llength $changed] cells new or resized, [dict size $rerouted] nets to route again"
+  if {![dict size $rerouted]} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
@@ -240,14 +350,6 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   }
   check_placement -verbose
   global_route -end_incremental
-  set rerouted [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set rerouted [$net getName] $net
-    }
-  }
   dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -257,6 +359,14 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
   read_extracted $spef_dir
   report_eco_figures "after repair round $round on routed wires"
+
+  # Another round only where something is left to repair, since each
+  # one reroutes, and a third one stopped on a global route that the
+  # resizer could not read (RSZ-0074).
+  if {![llength [limit_violations {-max_slew -max_capacitance -max_fanout}]] && [worst_setup_slack] >= 0.0} {
+    puts "eco.tcl: round $round leaves no load, transition, fanout or setup miss"
+    break
+  }
 }
 
 # Diodes for a margin, and the flow's antenna report
