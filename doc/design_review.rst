@@ -135,20 +135,21 @@ resampling pixel integrator specification*.
        completes (section 8.3).
      - ``+test=windows``
 
-2. Open points
-==============
+2. Points judged on the layout
+==============================
 
 Fast-corner hold at the partition boundary depends on how the top's clock
 tree allows for the partitions' insertion delay. No failing case could be
 shown from the plan, and it is judged by the flat timing across the levels.
-On the final top of the release run (run 30 of runs/), ``make
-check-flat`` gives +0.064 ns of hold at the partition boundary at the fast
+On the final top of the release run (run 33 of runs/), ``make
+check-flat`` gives +0.063 ns of hold at the partition boundary at the fast
 corner, from the partitions' pixel outputs to the output merge, and
-+0.048 ns between registers overall, the figure of the top's own sign-off.
++0.047 ns between registers overall, the figure of the top's own sign-off.
 The +0.001 ns once read inside the partitions came from netlists without
 their antenna diodes (run 23). Each placement receives its clock with at
-most 0.131 ns of transition at the fast corner (run 30), against 0.25 ns
+most 0.131 ns of transition at the fast corner (run 33), against 0.25 ns
 allowed by the flat check, because the partition is timed with the
 0.26 ns of its ``sg13g2_buf_1`` driver (*barinas-pxi integration notes*,
-section 7). Run 30 missed setup on the top's reset tree, which the flat
-check read too (-1.233 ns); hold was met at every corner.
+section 7). The same check met setup with +0.108 ns at the slow corner,
+from the core reset synchronizer into ``u_channel0``, and hold at the slow
+and fast corners that it times.

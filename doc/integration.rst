@@ -15,7 +15,7 @@ SRAMs and four placements of the channel partition ``pxi_channel``
 1.1 Outline
 -----------
 
-The outlines of the layouts are below (run 30).
+The outlines of the layouts are below (run 33).
 
 ===============  ===================  ===================  ============
 Level            Die (um)             Core (um)            Width:height
@@ -34,7 +34,7 @@ whole outline, and no chip wire may cross the block.
 Signal pins are 0.20 x 1.00 um on Metal2 on the south and north edges, and
 1.00 x 0.20 um on Metal3 on the west and east edges. They are placed by
 ``flow/pxi_top/floorplan.py``. Their order is below, with the pin centres
-taken from the final DEF of run 30.
+taken from the final DEF of run 33.
 
 =====  ======================================================  =====  ==================
 Edge   Ports in order                                          Pitch  Position (um)
@@ -99,15 +99,15 @@ on ``clk`` whose enable toggles each cycle, and both clocks share one root
 and are timed together. The gate output is forwarded on ``s_axi_aclk``. The
 clocks are listed below.
 
-==============  ======================================  ========  =====================
+==============  ======================================  ========  ======================
 Clock           Source                                  ``func``  ``shift``
-==============  ======================================  ========  =====================
+==============  ======================================  ========  ======================
 ``clk``         port, north edge, centre                10 ns     40 ns (25 MHz)
 ``cfg_clk``     clock gate on ``clk``, divide by two    20 ns     not created, the gate
                                                                   is held open
 ``s_axi_aclk``  ``cfg_clk`` on a west-edge output       20 ns     ``clk``, no data timed
                                                                   against it
-==============  ======================================  ========  =====================
+==============  ======================================  ========  ======================
 
 The AXI4-Lite master must be clocked from ``s_axi_aclk`` and from no other
 50 MHz clock. The phase of the divider is set by the core reset of the
@@ -123,7 +123,7 @@ at the ``clk`` pin. The chip must therefore take the mean arrival below
 as the insertion delay of the block and balance its tree, to clock the
 converters and the pixel receiver together with those registers. Any
 difference counts against the budgets of section 1.3. The figures are from
-the sign-off report of run 30, counted from the ``clk`` port behind the
+the sign-off report of run 33, counted from the ``clk`` port behind the
 ``sg13g2_buf_4`` that the SDC places there. The spread is the largest
 distance of a port register from the mean, which sign-off holds to 0.5 ns,
 and the clock-pin slew is held to 150 ps at the typical corner.
@@ -131,10 +131,10 @@ and the clock-pin slew is held to 150 ps at the typical corner.
 =========================================  ========  ========  ========
 Figure                                     slow      typical   fast
 =========================================  ========  ========  ========
-``clk`` mean arrival, ``func``             3.725 ns  2.382 ns  1.658 ns
-``clk`` mean arrival, ``shift``            3.699 ns  2.368 ns  1.647 ns
-``cfg_clk`` mean arrival                   3.384 ns  2.203 ns  1.512 ns
-``clk`` port registers, spread, ``func``   0.389 ns  0.239 ns  0.161 ns
+``clk`` mean arrival, ``func``             3.726 ns  2.383 ns  1.659 ns
+``clk`` mean arrival, ``shift``            3.700 ns  2.369 ns  1.648 ns
+``cfg_clk`` mean arrival                   3.385 ns  2.203 ns  1.513 ns
+``clk`` port registers, spread, ``func``   0.390 ns  0.240 ns  0.161 ns
 clock-pin slew, worst                                98 ps
 =========================================  ========  ========  ========
 
@@ -186,7 +186,7 @@ interface and registers document, section 4.3).
 All flops are on scan chains, and each clock gate takes ``test_mode`` on
 its test enable. The twelve chains run from ``scan_in`` to ``scan_out`` on
 the west edge. Their lengths below were traced on the final netlists by
-``scripts/scan_shift.py`` in run 30.
+``scripts/scan_shift.py`` in run 33.
 
 ===============================  ===================  ========================
 Bits                             Chains in            Flops a chain
@@ -199,7 +199,7 @@ Shifting needs ``test_mode`` and ``scan_en`` high, both resets held high and
 ``clk`` at 40 ns. The same script shifted the final netlists in this way for
 1,454 cycles, with the inputs changed and the outputs sampled at the falling
 edge of ``clk``, and each chain returned its pattern after as many cycles as
-it has flops (run 30). The longest chain loads in 718 cycles, 28.7 us. Scan
+it has flops (run 33). The longest chain loads in 718 cycles, 28.7 us. Scan
 ports have 40% of the period, 16 ns, on each side.
 
 Of the test modes, only the shift is signed off. A capture cycle
@@ -212,28 +212,28 @@ flow of the chip.
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply
 pins are the 10 um TopMetal2 lines of the top's grid, which run east and
-west over the whole width. They are listed below from the LEF of run 30, by
+west over the whole width. They are listed below from the LEF of run 33, by
 the lower edge of each line.
 
-=======  ======  ==================================================================
+=======  ======  ====================================================================
 Net      Lines   Position (y, um)
-=======  ======  ==================================================================
+=======  ======  ====================================================================
 ``VDD``  17      15 straps at 95.64 + 100.8k (k = 0 to 14), ring lines at 0.74 and
                  1,584.42
 ``VSS``  17      15 straps at 45.24 + 100.8k (k = 0 to 14), inner ring lines at 16.74
                  and 1,568.42
-=======  ======  ==================================================================
+=======  ======  ====================================================================
 
 The straps of both nets and the ``VDD`` ring lines reach from x 0.74 to
 3,987.58 um, and the ``VSS`` ring lines from 16.74 to 3,971.58 um. The chip
 must join its grid to these lines on TopMetal2 at the west and east edges.
 Inside, they feed vertical TopMetal1 straps (4.0 um at a 75.6 um pitch) and
-the supply pins of the partitions. TopMetal2 carries power only, and run 30
+the supply pins of the partitions. TopMetal2 carries power only, and run 33
 has no signal wire on it.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is
 wider than 5 um and they run side by side for more than 50 um. The closest
-such pair in the block is 6.000 um apart (``make top-grid-check``, run 30).
+such pair in the block is 6.000 um apart (``make top-grid-check``, run 33).
 The ring lines on the south and north edges lie 0.74 um inside the die. A
 wide chip line that runs along those edges must therefore stay at least
 4.26 um outside the block.
@@ -242,7 +242,7 @@ Sign-off takes the static IR drop with an ideal supply on the pins of each
 level, the partition's TopMetal1 lines and the top's TopMetal2 lines, under
 the power of its workload run. The drops of the two levels add, and the
 specification shares its 3% per rail as 1.5% for each level. The figures
-are below, from run 30, with their sum from ``make check-ir`` on the same
+are below, from run 33, with their sum from ``make check-ir`` on the same
 run, in percent of 1.2 V.
 
 =====  =================  ================  ================  =================
@@ -256,16 +256,16 @@ The ideal supply covers each pin line over its whole length. The drop
 along the 3,987 um TopMetal2 lines from the points where the chip feeds them
 is therefore not in these figures. It belongs to the chip's analysis
 together with the chip's grid, and the last column is what both may take if
-the chip holds the block to 3% per rail. The workload power of run 30 is
+the chip holds the block to 3% per rail. The workload power of run 33 is
 55.9 mW at the typical corner, about 47 mA at 1.2 V. It is an estimate,
 because its activity comes from a simulation without cell delays, which
 leaves out glitch power, and each partition counts with the 8.21 mW of the
-partition bench (run 30).
+partition bench (run 33).
 
 6. Left to the chip
 ===================
 
-Sign-off did not cover the items below at either level (run 30). The chip
+Sign-off did not cover the items below at either level (run 33). The chip
 must do or check them.
 
 ==================  ============================================================
@@ -274,12 +274,21 @@ Item                Reason
 metal fill          The flow adds no metal fill, and sign-off did not run the
                     kit's density rules (Activ, GatPoly, Metal1 to TopMetal2)
                     at either level (``note: density was not checked``, run
-                    30). Fill over the block goes into its GDS, since
+                    33). Fill over the block goes into its GDS, since
                     the LEF obstructs the whole outline.
+extra DRC rules     Sign-off leaves the kit's extra DRC rules out of a
+                    release of over 10,000 cells (``note: the kit's extra
+                    rules were not run: this is a release of over 10,000
+                    cells``, run 33), and ran 590 rules at each level with
+                    no marker. Run separately on the release build, the
+                    partition's 862 rules found no marker. On the top's
+                    layout (run 32's build, equal to the release's), seven
+                    of the nine decks ended with no marker and two had not
+                    ended when the release was recorded (runs/33).
 antenna, margin     The flow gives a diode to every gate pin above 80% of
                     its antenna limit and fails if a net ends above 90%.
                     Its report gives 159.9 (partition) and 158.5 (top) at
-                    worst against 200 (run 30).
+                    worst against 200 (run 33).
 antenna, pins       The LEF of the block gives each signal pin its partial
                     metal area inside, the gate area behind it and the
                     diffusion area of its drivers and diodes (section 8).
@@ -297,7 +306,7 @@ AXI4-Lite hold      The outputs of the block may change as soon as the
 scan capture        Only the shift is timed (section 4).
 SRAM interiors      The kit's SRAMs were black boxes in DRC and LVS at both
                     levels. The partition was a black box in the top's run
-                    (run 30) and passed its own DRC and LVS in the same run.
+                    (run 33) and passed its own DRC and LVS in the same run.
 ==================  ============================================================
 
 7. Channel partition
@@ -306,7 +315,7 @@ SRAM interiors      The kit's SRAMs were black boxes in DRC and LVS at both
 ``pxi_channel`` is hardened once and placed four times in R0, west to east
 in channel order, with 60 um plain channels between placements. Its
 lower-left corners are at x 464.16, 1,244.16, 2,024.16 and 2,804.16 um, all
-at y 90.72 um (run 30).
+at y 90.72 um (run 33).
 
 Its 169 signal pins lie on the north edge (144) and the south edge (25).
 They are 0.30 x 1.00 um and alternate between Metal2 and Metal4 at a
@@ -327,7 +336,7 @@ the top brings to the pin is then protected from the layer at which the net
 reaches the diode inside, which the LEF gives as the layer of its
 ``ANTENNADIFFAREA``. The merged top layout was checked with the kit's
 antenna deck changed to count drawn diodes only (``make check-antenna``, run
-30, no marker), because the kit's deck counts a driver that joins a net only
+33, no marker), because the kit's deck counts a driver that joins a net only
 through a higher metal. On the layout of run 26, before the diodes moved
 inside, that check found one partition input at a cumulative ratio of 253
 against 200 (run 29).
@@ -335,8 +344,8 @@ against 200 (run 29).
 The partition ports other than the clock, the reset and the test pins are
 registered inside. The ports are timed with 6 ns outside and 4 ns inside,
 from the mean clock arrival at the partition's registers, which is
-1.834 ns slow, 1.152 ns typical and 0.764 ns fast behind the
-``sg13g2_buf_1`` at ``clk`` (run 30). Scan ports have 40% of the period.
+1.881 ns slow, 1.177 ns typical and 0.777 ns fast behind the
+``sg13g2_buf_1`` at ``clk`` (run 33). Scan ports have 40% of the period.
 
 The clock reaches each placement from the top's tree, not from a cell at
 the pin. The partition's SDC drives ``clk`` with a ``sg13g2_buf_1``, which
@@ -345,16 +354,16 @@ behind the pin, and its sign-off names that driver. Every placement must
 deliver no more than 0.57 ns (slow) and 0.25 ns (fast) there, and ``make
 check-flat`` fails one that delivers more. The table gives what the top
 delivers at those cells, and the rising arrival there from the top's
-``clk`` port, measured by flat timing on the final databases of run 30.
+``clk`` port, measured by flat timing on the final databases of run 33.
 
 =============  ==========  ==============  ==========  ==============
 Partition      Slow (ns)   Slow arrival    Fast (ns)   Fast arrival
 =============  ==========  ==============  ==========  ==============
-u_channel0     0.110       2.127 to 2.373  0.074       1.007 to 1.133
-u_channel1     0.090       2.130 to 2.376  0.059       1.012 to 1.137
+u_channel0     0.110       2.130 to 2.376  0.074       1.008 to 1.133
+u_channel1     0.090       2.133 to 2.380  0.059       1.013 to 1.139
 u_channel2     0.146       2.183 to 2.436  0.098       0.953 to 1.073
 u_channel3     0.182       2.039 to 2.276  0.131       0.909 to 1.023
-all four       0.182       2.039 to 2.436  0.131       0.909 to 1.137
+all four       0.182       2.039 to 2.436  0.131       0.909 to 1.139
 limit          0.57                        0.25
 =============  ==========  ==============  ==========  ==============
 
@@ -373,9 +382,9 @@ writes ``build/handoff/MANIFEST.txt`` with the size and SHA-256 checksum of
 each file and the commit and run that made it. It fails on a missing or
 empty view. The files are listed below.
 
-====================  ===========================================================
+====================  =============================================================
 File                  Content
-====================  ===========================================================
+====================  =============================================================
 ``LEVEL.gds``         layout, the top's with the partition and SRAM layouts merged
 ``LEVEL.lef``         abstract with signal pins, supply pins, obstructions and each
                       signal pin's antenna areas
@@ -385,13 +394,18 @@ File                  Content
 ``LEVEL.v``           netlist of the final database, antenna diodes included
 ``LEVEL.spef``        one set of nominal extracted wires from the flow
 ``LEVEL.sdc``         the constraints of section 1.3, by mode
-====================  ===========================================================
+====================  =============================================================
 
-The views of both levels come from ``make release`` on a fresh clone
-(run 30). The partition's views are signed off. The top's are not, because
-its reset tree missed setup and load capacitance in that run (the README
-and ``signoff/pending``). Run 26 made signed-off views of both levels at
-commit 7a02431, whose layout carries the antenna fault of run 29.
+The views of both levels come from ``make release`` on a fresh clone of
+commit cfd56fa (run 33), which gave SIGNOFF PASS at both levels and passed
+every own check. Release 1.0 is that commit. The manifest names it in its
+first lines::
+
+   # Generated by make handoff (scripts/handoff.sh); do not edit
+   # commit cfd56fa, run make release at commit cfd56fa, written 2026-12-26T09:34:33Z
+
+The earlier views of run 26 (commit 7a02431) are superseded, because their
+layout carries the antenna fault found in run 29.
 
 The SDC takes its mode from ``SIGNOFF_MODE`` (``func`` or ``shift``) in the
 environment and holds the test pins by case analysis. It sources ``sdc.tcl``
@@ -408,14 +422,14 @@ The figures that rest on a model and not on the full layout are below.
 =============================  ===========================================================
 Figure                         Model
 =============================  ===========================================================
-top timing, run 30             The partitions enter as their abstract Liberty views.
+top timing, run 33             The partitions enter as their abstract Liberty views.
                                Paths inside a partition are timed by its own sign-off
-                               and by flat timing (run 30).
+                               and by flat timing (run 33).
 top Liberty views              Scan bits 0 to 7 and the paths through the partitions rest
                                on the partitions' abstract views.
-power, run 30                  Each partition counts with the power of its own run, and
+power, run 33                  Each partition counts with the power of its own run, and
                                the activity has no cell delays (section 5).
-IR drop, run 30                An ideal supply on the pin lines of each level (section 5).
+IR drop, run 33                An ideal supply on the pin lines of each level (section 5).
 =============================  ===========================================================
 
 No figure rests on a typical-only SRAM model. The kit gives Liberty at the

@@ -556,9 +556,10 @@ and 1.5% at the top.
 The architecture estimated 17,000 placed cells for the partition and 11,000
 for the top. Synthesis gave far fewer, with ``TAPS`` already at its maximum
 of 4, so the size is corrected to the counts below. No logic is added to
-reach a size, and no function is removed. The counts are those of the
-release run (run 26 of runs/), with the flip-flops traced on the scan chains
-of the final netlists.
+reach a size, and no function is removed. The counts are those of run 26
+of runs/, the first release candidate, with the flip-flops traced on the
+scan chains of the final netlists. Release 1.0 (run 33) placed 13,723 and
+15,016 cells.
 
 ===========  ===============================  ==============  ============
 Level        Synthesis (without ABC buffers)  Placed, final   Flip-flops

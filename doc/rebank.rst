@@ -63,10 +63,12 @@ time is about 0.85 ns at the slow corner.
 5. Figures of the release run
 =============================
 
-The partition's sign-off in the release run (run 30) gave the worst slack
-below at each SRAM pin group of the line buffer, in ns, in functional mode,
-with extracted parasitics and 5% on-chip variation. Paths from ``A_DOUT``
-end at the capture registers, and the others end at the macro's pins.
+The worst slack at each SRAM pin group of the line buffer is given below
+for release 1.0 (run 33, commit cfd56fa), in ns, in functional mode, with
+extracted parasitics and 5% on-chip variation. ``scripts/sram_read_slack.tcl``
+read them from the database, parasitics and constraints of the partition's
+sign-off in that run, one corner at a time. Paths from ``A_DOUT`` end at the
+capture registers, and the others end at the macro's pins.
 
 ===========================  =========  =========  =========  =========
 Path                         Setup,     Hold,      Setup,     Hold,
@@ -86,7 +88,7 @@ margins at the macro's inputs are 0.05 to 0.29 ns. The flow repairs hold to
 0.1 ns on its estimated wires, and the extracted wires take part of that.
 
 In the same run, ``scripts/read_latency.sh`` measured a read latency of
-4 cycles (limit 4) on the top's bench under the sustained
-workload, and the withdrawn-macro check read 62 views of both
-levels (netlists, DEFs, databases and GDS files) and found the macro's name
-in none of them.
+4 cycles (limit 4) on the top's bench under the sustained workload, and the
+withdrawn-macro check read 62 views of both levels and found the macro's
+name in none of them. Counted by type in the folders that it read, they
+are 5 netlists, 3 DEFs, 50 databases and 4 GDS files.

@@ -256,7 +256,7 @@ occur.
 --------
 
 The two runs are below, with the figures that they printed in the
-partition's sign-off of the release run (run 30 of runs/), at a clock
+partition's sign-off of the release run (run 33 of runs/), at a clock
 period of 10 ns. The cycle count is that of ``clk`` over the whole run.
 
 ========== ================================================================ =========
@@ -285,13 +285,13 @@ run at edge 32,378 (``pixel 92e0, expected 92df``).
 5. Results
 ==========
 
-The runs below are those of the top's sign-off in the release run (run 30
+The runs below are those of the top's sign-off in the release run (run 33
 of runs/), which builds the bench with Verilator 5.046 at a clock period of
 10 ns. The cycle count is that of ``clk`` over the whole run.
 
-============ ======= ======= ========================================================
+============ ======= ======= ==========================================================
 Run          Result  Cycles  Figures and remarks
-============ ======= ======= ========================================================
+============ ======= ======= ==========================================================
 workload     pass    87,177  ``FIGURE line_cycles 4121``, six full lines, limit 4,200
 bounds       pass    59,137  16 lines, 8 with window counts 512, 300, 1,024 and 1 each
 phases       pass    27,573  4 lines of 256 pixels
@@ -304,7 +304,7 @@ drops        pass    51,681  9 lines dropped by the design and counted in ``DROP
 windows      pass    27,045  2 starts during integration dropped and counted
 stalls       pass    36,373  8 lines of changing counts, no drop
 axi          pass    64,723  8 lines with clamped counts
-============ ======= ======= ========================================================
+============ ======= ======= ==========================================================
 
 The workload figure is the one that the sign-off goal reads as
 ``bench_line_cycles``. In the same run, coverage was 99.8% of lines and
@@ -312,11 +312,12 @@ The workload figure is the one that the sign-off goal reads as
 
 ``scripts/read_latency.sh`` on the same RTL prints
 ``FIGURE read_latency_cycles 4`` over 98,304 checked reads of the four line
-buffers, with no data mismatch (run 26). To show that the script fails, it
-was run on a copy of the RTL with one more register stage between the read
-index and the SRAM address, with the line buffer's latency assertion moved
-with it (run 27). The monitor then reported ``read took 5 cycles`` in
-channel 0 and the script exited with status 1.
+buffers, with no data mismatch (run 26), and printed the same figure in the
+release run (run 33). To show that the script fails, it was run on a copy of
+the RTL with one more register stage between the read index and the SRAM
+address, with the line buffer's latency assertion moved with it (run 27).
+The monitor then reported ``read took 5 cycles`` in channel 0 and the script
+exited with status 1.
 
 The checks of the bench were each seen to fail once on changed case files
 (run 27), as follows.
@@ -348,21 +349,20 @@ and pulse trains of the tracker run. The bars are 26 and 14 at both
 levels. These draws were made with ``--only mutants`` while the cases were
 written, and they are not recorded in runs/.
 
-================== ============== ============== ==================================
-Draw               Before         After          Caught by the new cases
-================== ============== ============== ==================================
-top, default seed  29, 17         29, 18         half record of the second line
-top, seed 2        26, 17         29, 17         inversion register, half record,
-                                                 read-ready half select
-top, seed 3        28, 16         29, 17         map read enable, frame count of two
-                                                 starts that close a frame
-partition, top     25, 14         25, 14         none
-bench
-partition, own     25, 14         26, 15         lost reset of ``out_valid`` (as
-bench                                            ``rst_n`` falls) and of
-                                                 ``coef_valid_pin`` (coefficient
-                                                 word on the last reset edge)
-================== ============== ============== ==================================
+======================  ==========  ==========  ===================================
+Draw                    Before      After       Caught by the new cases
+======================  ==========  ==========  ===================================
+top, default seed       29, 17      29, 18      half record of the second line
+top, seed 2             26, 17      29, 17      inversion register, half record,
+                                                read-ready half select
+top, seed 3             28, 16      29, 17      map read enable, frame count of two
+                                                starts that close a frame
+partition, top bench    25, 14      25, 14      none
+partition, own bench    25, 14      26, 15      lost reset of ``out_valid`` (as
+                                                ``rst_n`` falls) and of
+                                                ``coef_valid_pin`` (coefficient
+                                                word on the last reset edge)
+======================  ==========  ==========  ===================================
 
 With the top's bench alone, the partition's draw is below its bar of 26
 over all modules. The partition testbench (section 4) is therefore the
@@ -370,7 +370,7 @@ bench of the partition's sign-off, and with it the same draw reaches both
 bars. Its other survivors survive both benches, for the reasons in
 section 6.
 
-The release run (run 30 of runs/) drew the default seed at both levels. The
+The release run (run 33 of runs/) drew the default seed at both levels. The
 partition's bench caught 26 of 30 over all modules and 15 of 20 in control
 logic, with 1 mutant proved equivalent, and covered 100% of lines and
 97.2% of branches. The top's bench caught 30 of 30 and 18 of 20, with 4 and
@@ -384,7 +384,7 @@ The partition's gate-level check runs ``traffic`` and ``resets`` of the
 partition testbench on the synthesized and on the final netlist, each from
 random start seeds 1 to 3 and from all ones. The top's check runs all ten
 runs of the top's testbench in the same way. All 4 and all 20 items passed
-in the release run (run 30).
+in the release run (run 33).
 
 A gate-level run of the top's bench failed at first from seed 1 and from
 all ones with ``BENCH FAIL axi: write response without a write`` at the
@@ -410,7 +410,7 @@ The following cases are not exercised by any run.
   half period used for the second start. It would take over 0.8 million
   cycles, about seven times the tracker run.
 * Test mode beyond the shift. The scan shift check shifts all twelve chains
-  (run 26 of runs/), but no run exercises the design's function with
+  (run 33 of runs/), but no run exercises the design's function with
   ``test_mode`` high, such as the bypass of the reset synchronizers.
 * A sync edge closer than 150 cycles to a register write.
 * ``line_dir`` sampled at a cycle other than E + 8 inside the stable time of
@@ -422,43 +422,55 @@ design that hides the change at the ports, except for the half period,
 which is a long counter. In the draw column, top 1 is the top's default
 draw, and top 2 and top 3 are those of ``--seed 2`` and ``--seed 3``.
 
-================================================ =========== ==================================================
-Mutant                                           Draw        Reason
-================================================ =========== ==================================================
-``tap_load`` or ``tap_valid`` stuck at 1, bank   top 1,      the four reads of a pixel always come on four
-0 read enabled in idle cycles (line buffer)      partition   consecutive cycles, so the three earlier taps at
-                                                             the coefficient edge are the pixel's own, whatever
-                                                             the tap register takes in other cycles
-retry of the table access goes to the wait       top 1       the wait state issues the same access again one
-state                                                        cycle later, since the idle bit is set from the
-                                                             first cycle after the core reset, so only the
-                                                             response latency changes, which is not specified
-window or coefficient capture enable stuck at 1  top 1, 3    each capture register is read only in the cycle
-                                                             after an enabled capture (sequencer tags, the
-                                                             access unit, ``coef_valid``)
-bit 1 of the flight counter inverted in its      top 2       the counter steps 0, 3, 2 instead of 0, 1, 2 and
-increment                                                    is only compared with 2
-``half_period[18]`` stuck at 0                   top 2       needs a period of at least 524,288 cycles
-lost reset of ``out_valid``, ``sum_valid``,      top 2       the input of each comes from a register that the
-``partial_valid``, ``dump_valid`` or                         same reset clears, so the first of at least four
-``coef_valid_pin``                                           clock edges in reset clears it too
-lost reset of ``partial_valid`` (resampler) or   partition   each drives only registers that the same reset
-``dump_valid`` (integrator)                                  holds, and the first clock edge in reset loads it
-                                                             with 0 from a register that the reset clears
-lost reset of ``pair`` in the resampler          partition   it is loaded at the edge after each coefficient
-                                                             word, before the sum register reads it
-lost reset of ``earlier`` in the resampler       partition   a pixel whose coefficient word is taken after a
-                                                             reset has its four reads after it too, unless
-                                                             some reads fell in the reset, and the
-                                                             specification gives no value for such a pixel
-``pair_valid`` stuck at 1 at the sum register's  top 3       the sum register then loads in every cycle from
-clock gate                                                   the pair register, which changes only in the cycle
-                                                             before the enabled load
-``clamp_valid`` stuck at 1 as the load           top 3       ``rd_index`` and ``rd_half`` are used by the
-condition of ``rd_index``                                    partitions only with ``rd_valid``
-cache load condition inverted for                top 3       ``load_index`` is then cleared in every cycle
-``load_index``                                               outside a load and not in its first cycle, where it
-                                                             already holds 0
-``write_bank[1]`` stuck at 0 in the read mask    partition   it acts only when bank 1 is read and written in
-of bank 1                                                    one cycle, which the specification rules out
-================================================ =========== ==================================================
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| Mutant                                           | Draw        | Reason                                              |
++==================================================+=============+=====================================================+
+| ``tap_load`` or ``tap_valid`` stuck at 1, bank   | top 1,      | the four reads of a pixel always come on four       |
+| 0 read enabled in idle cycles (line buffer)      | partition   | consecutive cycles, so the three earlier taps at    |
+|                                                  |             | the coefficient edge are the pixel's own, whatever  |
+|                                                  |             | the tap register takes in other cycles              |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| retry of the table access goes to the wait       | top 1       | the wait state issues the same access again one     |
+| state                                            |             | cycle later, since the idle bit is set from the     |
+|                                                  |             | first cycle after the core reset, so only the       |
+|                                                  |             | response latency changes, which is not specified    |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| window or coefficient capture enable stuck at 1  | top 1, 3    | each capture register is read only in the cycle     |
+|                                                  |             | after an enabled capture (sequencer tags, the       |
+|                                                  |             | access unit, ``coef_valid``)                        |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| bit 1 of the flight counter inverted in its      | top 2       | the counter steps 0, 3, 2 instead of 0, 1, 2 and    |
+| increment                                        |             | is only compared with 2                             |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| ``half_period[18]`` stuck at 0                   | top 2       | needs a period of at least 524,288 cycles           |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| lost reset of ``out_valid``, ``sum_valid``,      | top 2       | the input of each comes from a register that the    |
+| ``partial_valid``, ``dump_valid`` or             |             | same reset clears, so the first of at least four    |
+| ``coef_valid_pin``                               |             | clock edges in reset clears it too                  |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| lost reset of ``partial_valid`` (resampler) or   | partition   | each drives only registers that the same reset      |
+| ``dump_valid`` (integrator)                      |             | holds, and the first clock edge in reset loads it   |
+|                                                  |             | with 0 from a register that the reset clears        |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| lost reset of ``pair`` in the resampler          | partition   | it is loaded at the edge after each coefficient     |
+|                                                  |             | word, before the sum register reads it              |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| lost reset of ``earlier`` in the resampler       | partition   | a pixel whose coefficient word is taken after a     |
+|                                                  |             | reset has its four reads after it too, unless       |
+|                                                  |             | some reads fell in the reset, and the               |
+|                                                  |             | specification gives no value for such a pixel       |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| ``pair_valid`` stuck at 1 at the sum register's  | top 3       | the sum register then loads in every cycle from     |
+| clock gate                                       |             | the pair register, which changes only in the cycle  |
+|                                                  |             | before the enabled load                             |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| ``clamp_valid`` stuck at 1 as the load           | top 3       | ``rd_index`` and ``rd_half`` are used by the        |
+| condition of ``rd_index``                        |             | partitions only with ``rd_valid``                   |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| cache load condition inverted for                | top 3       | ``load_index`` is then cleared in every cycle       |
+| ``load_index``                                   |             | outside a load and not in its first cycle, where it |
+|                                                  |             | already holds 0                                     |
++--------------------------------------------------+-------------+-----------------------------------------------------+
+| ``write_bank[1]`` stuck at 0 in the read mask    | partition   | it acts only when bank 1 is read and written in     |
+| of bank 1                                        |             | one cycle, which the specification rules out        |
++--------------------------------------------------+-------------+-----------------------------------------------------+

@@ -10,84 +10,76 @@ coefficient tables, and merges the four channels onto one 16-bit pixel port.
 The channel partition `pxi_channel` is hardened once and placed four times in
 the top `pxi_top`.
 
-![Top level, routed (run 30), with the four partitions and the three tables on the north edge](doc/images/pxi_top.png)
+![Top level, routed (run 33), with the four partitions and the three tables on the north edge](doc/images/pxi_top.png)
 
 ## Status
 
-Release 1.0 has not been made. `make release` runs `make signoff` on a
-fresh clone with an empty `build/`, with `signoff run signoff/NAME.toml
---release` at each level, the hand-off views and every own check. It was
-run twice.
+Release 1.0 is commit cfd56fa. Its release run (run 33 in `runs/`) was
+`make release` on a fresh clone with an empty `build/`: every level from
+its RTL to GDS, `signoff run signoff/NAME.toml --release` at each level,
+the hand-off views and every own check. Both levels gave SIGNOFF PASS
+(`pxi_channel` 30 checks, `pxi_top` 31 checks, `lock` and `record`
+included), every own check passed, and nothing is pending. The release
+run took 1 h 47 min. A release compares its figures with `runs/signoff.csv`
+and cannot write it, so `signoff run ... --record` was then run on the same
+build for the checks that give those figures. The commits after cfd56fa
+change the documents, the run records, that record of figures and a
+report script (`scripts/sram_read_slack.tcl`), and nothing that the flow
+reads.
 
-- Run 26, commit 7a02431: SIGNOFF PASS at both levels (30 and 31 checks,
-  `lock` and `record` included), every own check of that commit passed, and
-  `make handoff` wrote the 16 views with their manifest. The strict antenna
-  check that was written afterwards (`make check-antenna`) fails on that
-  layout. One partition input, `coef_word[12]` of `u_channel0`, reaches a
-  cumulative antenna ratio of 253 against 200 on Metal4, because the top's
-  wire joins its driver and diode only through a Metal5 jumper. Neither
-  sign-off nor the kit's own antenna deck sees it (runs/29). The commit was
-  therefore not released.
-- Run 30, commit 63cd752, places an antenna diode inside the partition under
-  each input pin and gives both LEFs their pins' antenna areas.
-  `pxi_channel` gave SIGNOFF PASS (30 checks). `pxi_top` gave SIGNOFF FAIL
-  on `slack` (setup -0.761 ns and recovery -0.483 ns, both from the core
-  reset synchronizer through the reset fanout tree), `electrical` (335 fF
-  on a reset fanout buffer and 337 fF on a broadcast register, against
-  300 fF) and `record`. The ECO's single repair round on the routed wires
-  had made that buffer, and its new wires overloaded it. Flat timing failed
-  on the same reset path (-1.233 ns). The strict antenna check found no
-  marker on this layout, so the diodes closed the antenna fault of run 26.
-- The ECO now repeats its repair on the routed wires until a round changes
-  nothing (commit 21fc13c). Run on the build of run 30 (run 31), its second
-  round closed the reset tree: sign-off gave setup +0.216 ns and hold
-  +0.048 ns. One capacitance violation remains, 337.3 fF on
-  `u_broadcast_pair01.win_end_out[1]` against 300 fF, which the resizer
-  reports and leaves. No whole run has been made with this ECO.
+Release 1.0 contains the RTL and testbenches of both levels, their
+constraints by mode, the flow and ECO scripts, the sign-off
+configurations, the documents in `doc/` and the run records. `make
+handoff` on the release build wrote the GDS, LEF, Liberty (slow, typical,
+fast), netlist, SPEF and SDC of both levels, the top's own LEF and Liberty
+abstract included, with a manifest that names the run and its commit
+(`doc/integration.rst`, section 8). The views are built, not committed.
 
-The open items stand in `signoff/pending`. The targets of the requirements
-are compared below with run 30, and with run 26 for the top where run 30
-missed. Bench figures are the same in both runs, since the RTL is frozen.
+The targets of the requirements are compared below with run 33 alone.
 
-| Target | Limit | Partition, run 30 | Top, run 30 | Top, run 26 | Source |
-|---|---|---|---|---|---|
-| setup, slow corner, 10 ns | slack >= 0 | +0.215 ns | **-0.761 ns** | +0.134 ns | signoff slack |
-| recovery, slow corner | slack >= 0 | met | **-0.483 ns** | met | signoff slack |
-| hold, slow, typical and fast corners | slack >= 0 | +0.225, +0.111, +0.040 ns | +0.164, +0.101, +0.048 ns | +0.096, +0.057, +0.021 ns | signoff slack |
-| scan shift mode, 40 ns | slack >= 0 | setup +22.22 ns, hold +0.040 ns | setup +4.517 ns, hold +0.048 ns | setup +4.698 ns, hold +0.021 ns | signoff slack |
-| load capacitance | Liberty limits | clean | **337.2 fF of 300** | clean | signoff electrical |
-| flat timing, both levels | slack >= 0 | | **setup -1.233 ns**, hold +0.048 ns | setup +0.134 ns, hold +0.021 ns | `make check-flat` |
-| clock at each partition's `clk` | at most 0.57 ns slow, 0.25 ns fast | | 0.182 ns, 0.131 ns | 0.195 ns, 0.138 ns | `make check-flat` |
-| antennas across partition pins | ratio at most 200 | | no marker | **253** | `make check-antenna` |
-| line readout, workload | at most 4,200 cycles | | 4,121 cycles | 4,121 cycles | bench `line_cycles` |
-| line-buffer read latency | at most 4 cycles | 4 cycles | | 4 cycles | `scripts/read_latency.sh` |
-| output against the model | bit for bit | 2 of 2 runs, 4 of 4 gate-level | 10 of 10 runs, 20 of 20 gate-level | same | signoff bench, gatesim |
-| partition utilization | 52% | 52.0% | | 51.9% | signoff placement |
-| partition outline | about 1.4:1, at most 722,000 um2 | 720.00 x 1,001.70 um (1.39:1) | | same | `scripts/check_outline.py`, signoff goals |
-| top outline | about 2.5:1, at most 6,370,000 um2 | | 3,988.32 x 1,595.16 um (2.50:1) | same | `scripts/check_outline.py`, signoff goals |
-| plain channels | at most 60 um | | 60.00 um | 60.00 um | `scripts/check_outline.py` |
-| static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%; sum 0.131% and 0.152% | VDD 0.064%, VSS 0.089% | signoff ir, `scripts/ir_total.py` |
-| TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | 6.000 um | `make top-grid-check` |
-| withdrawn 1,024 x 16 macro | absent | absent | absent (62 views read) | absent (62 views) | `scripts/check_withdrawn_macro.py` |
-| DRC, LVS | clean | clean (590 rules; 862 with the extra rules), clean | clean (590 rules), clean | clean (590 rules), clean | signoff drc, lvs |
-| antenna, sign-off | clean | clean | clean | clean | signoff antenna |
-| antenna margin, router's report | at most 180 of 200 | 159.9 | 158.5 | 159.8 | flow `antenna_ratios.txt` |
-| clock slew at register pins | 150 ps, typical | 76 ps | 98 ps | 70 ps | signoff clocks |
-| mutants | 26 of 30, 14 of 20 | 26, 15 | 30, 18 | 30, 18 | signoff mutants |
-| coverage, lines and branches | 90% | 100%, 97.2% | 99.8%, 97.8% | same | signoff coverage |
-| scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops | same | `scripts/scan_shift.py` |
-| four-state reset run | no unknown control output | | pass on RTL and final netlist | pass | `scripts/reset_xcheck.py` |
-| cells, synthesis (placed) | planned 17,000 and 11,000 | 11,586 (13,723) | 8,375 (15,014) | 8,375 (15,605) | signoff size, placement |
+| Target | Limit | Partition, run 33 | Top, run 33 | Source |
+|---|---|---|---|---|
+| setup, slow corner, 10 ns | slack >= 0 | +0.215 ns | +0.235 ns | signoff slack |
+| recovery, slow corner | slack >= 0 | met | met | signoff slack |
+| hold, slow, typical and fast corners | slack >= 0 | +0.225, +0.111, +0.040 ns | +0.161, +0.099, +0.047 ns | signoff slack |
+| scan shift mode, 40 ns | slack >= 0 | setup +22.22 ns, hold +0.040 ns | setup +4.519 ns, hold +0.047 ns | signoff slack |
+| slew, load capacitance, fanout | Liberty limits | clean | clean | signoff electrical |
+| flat timing, both levels | slack >= 0 | | setup +0.108 ns, hold +0.047 ns | `make check-flat` |
+| clock at each partition's `clk` | at most 0.57 ns slow, 0.25 ns fast | | 0.182 ns, 0.131 ns | `make check-flat` |
+| antennas across partition pins | ratio at most 200 | | no marker | `make check-antenna` |
+| line readout, workload | at most 4,200 cycles | | 4,121 cycles | bench `line_cycles` |
+| line-buffer read latency | at most 4 cycles | | 4 cycles | `scripts/read_latency.sh` |
+| output against the model | bit for bit | 2 of 2 runs, 4 of 4 gate-level | 10 of 10 runs, 20 of 20 gate-level | signoff bench, gatesim |
+| partition utilization | 52% | 52.0% | | signoff placement, `scripts/check_outline.py` |
+| partition outline | about 1.4:1, at most 722,000 um2 | 720.00 x 1,001.70 um (1.39:1) | | `scripts/check_outline.py`, signoff goals |
+| top outline | about 2.5:1, at most 6,370,000 um2 | | 3,988.32 x 1,595.16 um (2.50:1) | `scripts/check_outline.py`, signoff goals |
+| plain channels | at most 60 um | | 60.00 um | `scripts/check_outline.py` |
+| static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%; sum 0.131% and 0.152% | signoff ir, `scripts/ir_total.py` |
+| TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | `make top-grid-check` |
+| withdrawn 1,024 x 16 macro | absent | absent | absent (62 views of both levels) | `scripts/check_withdrawn_macro.py` |
+| DRC, LVS | clean | clean (590 rules), clean | clean (590 rules), clean | signoff drc, lvs |
+| antenna, sign-off | clean | clean | clean | signoff antenna |
+| antenna margin, router's report | at most 180 of 200 | 159.9 | 158.5 | flow `antenna_ratios.txt` |
+| clock slew at register pins | 150 ps, typical | 76 ps | 98 ps | signoff clocks |
+| mutants, all and control | 26 of 30, 14 of 20 | 26, 15 | 30, 18 | signoff mutants |
+| coverage, lines and branches | 90% | 100%, 97.2% | 99.8%, 97.8% | signoff coverage |
+| scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops | `scripts/scan_shift.py` |
+| four-state reset run | no unknown control output | | pass on RTL and final netlist | `scripts/reset_xcheck.py` |
+| cells at synthesis (placed) | planned 17,000 and 11,000 placed; corrected plan 11,586 (13,599) and 8,375 (15,605) | 11,586 (13,723) | 8,375 (15,016) | signoff size, placement |
 
-The planned cell counts are corrected in the specification (section 11):
-`TAPS` is at its maximum of 4, and no logic is added to reach a size. The
-partition's extra DRC rules (862 rules) were run on run 30's layout with
-`signoff run signoff/pxi_channel.toml --only drc` outside the release, which
-leaves them out above 10,000 cells, and found no marker. The top's extra
-rules took 2 h 40 min in run 25 and were not run on run 30's layout.
+The planned cell counts are corrected in the specification (section 11)
+to those of run 26: `TAPS` is at its maximum of 4, and no logic is added
+to reach a size. Synthesis counts leave out the buffers that ABC inserts.
 
 ### Not checked and weaknesses
 
+- Sign-off leaves the kit's extra DRC rules out of a release above 10,000
+  cells, so run 33 ran 590 rules at each level. On the release build the
+  partition's 862 rules, the extra ones included, found no marker
+  (`signoff run signoff/pxi_channel.toml --only drc`, runs/33). The top's
+  extra rules ran on run 32's build, whose layout equals the release's:
+  seven of nine decks ended with no marker, and two had not ended when the
+  release was recorded.
 - The density rules were not run by sign-off (`note: density was not
   checked`), since the flow adds no metal fill. Fill and its density rules
   are left to the chip (`doc/integration.rst`, section 6).
@@ -108,14 +100,18 @@ rules took 2 h 40 min in run 25 and were not run on run 30's layout.
 - The partition is timed with a `sg13g2_buf_1` at `clk`, which covers the
   clock transition that the top delivers (0.57 ns slow and 0.25 ns fast at
   the cells behind the pin, against 0.182 and 0.131 ns delivered at most in
-  run 30).
+  run 33).
+- The ECO's repair rounds on the routed wires stop once nothing is left to
+  repair, because a third round once stopped on a global route that the
+  resizer could not read (`RSZ-0074`, runs/32). The cause of that error was
+  not found.
 
 RTL freeze: the RTL of both levels is frozen from commit e5ee80c. Later RTL
 changes need a reason from a report or a failing test. The first
 full pass called for one change: the top's gate-level check failed from
 random starts on the partition's read-latency assertion, which fired before
 the first reset, so the line buffer's checks now wait for it (the netlist is
-unchanged). The closure work since (runs 20 to 30) changed constraints,
+unchanged). The closure work since (runs 20 to 33) changed constraints,
 flow and checks only.
 
 ## Documents
