@@ -1,13 +1,15 @@
-=======================================================
+================================================
 Run 32: ECO limit buffers on the build of run 30
-=======================================================
+================================================
 
 Run 31 left one capacitance violation on the routed top, 337.3 fF on
 ``u_broadcast_pair01.win_end_out[1]`` against the 300 fF of its
 ``sg13g2_sdfrbpq_1``. The net (``pair_win_end[3]``) runs from the broadcast
-register at x 1,396 um to the channel registers at x 795 and 1,577 um, with
-0.33 pF of extracted wire. Read on run 31's final database, the driver's
-transition was 2.12 ns at the slow corner. ``repair_design`` reported the
+register at x 1,396 um to the top's broadcast registers of channels 0 and 1
+at x 795 and 1,577 um. OpenSTA on run 31's final database, with the
+wires extracted as the ECO extracts them, gave 0.33 pF of wire and 2.12 ns
+of transition at the driver at the slow corner (that database was later
+overwritten, and the probe's log is not kept). ``repair_design`` reported the
 violation in each round, counted the net as repaired and changed nothing,
 because it sizes and buffers without a model of the extracted wires::
 
@@ -24,7 +26,10 @@ stop once no load, transition, fanout or setup miss is left, at most four.
 Each trial ran the ECO stage on a copy of run 30's build from its routed base
 stage (``make top-final`` with that stage taken as current), followed by
 sign-off's corners, parasitics, slack, clocks, electrical, antenna, routing and
-placement checks.
+placement checks. The trials ran on uncommitted versions of the ECO script,
+and the third one is the script of commit cfd56fa. Each trial's flow log
+overwrote the one before, so the lines quoted for trials 1 and 2 were read
+from their logs at the time and are not kept.
 
 Trials
 ======
@@ -38,7 +43,7 @@ The three trials of the ECO went as follows.
    Round 2 left setup at +0.12 ns and no limit miss, and round 3 stopped in
    ``repair_design`` with ``[ERROR RSZ-0074] Failed to build tree from
    global routes for pin 'fanout586/X'``.
-3. Rounds that stop once nothing is left (commit cfd56fa). Two rounds ran,
+3. Rounds that stop once nothing is left (the script of cfd56fa). Two rounds ran,
    and sign-off then passed the checks that were run.
 
 Whether the wires missing from the removed buffers' nets caused the crash
@@ -70,31 +75,40 @@ Figure (sign-off)                  Run 31           Run 32, trial 3
 setup, func, slow                  +0.216 ns        +0.235 ns
 hold, worst corner                 +0.048 ns        +0.047 ns
 capacitance over 300 fF            1 pin            none
-cell area                          343,090 um2      343,101 um2
-wire length                        1,987,200 um     1,986,157 um
+cell area                          343,089 um2      343,101 um2
+wire length                        1,987,225 um     1,986,157 um
 =================================  ===============  ===============
 
 Whole sign-off and own checks on the trial build
 ================================================
 
 The trial build was then checked out at commit cfd56fa and given the
-hand-off, both levels' sign-off without ``--record`` (the copy does not lie
-beside the locked limits, so ``lock`` was not applicable) and the own
-checks, side by side with the release run.
+hand-off, both levels' sign-off without ``--record`` and the own checks,
+side by side with the release run. The copy does not lie beside the locked
+limits, so ``lock`` was not applicable. The results are below.
 
-- ``pxi_channel``: SIGNOFF PASS, 29 checks passed, setup +0.215 ns, hold
-  +0.040 ns, the figures of run 30.
-- ``pxi_top``: the 22 checks that had ended by 09:25 passed, among them
-  slack, electrical, clocks, antenna, ir, routing and sdc. Its DRC with the
-  extra rules, LVS and the gate-level runs were still running when this
-  record was written.
-- ``make check-antenna``: ``FIGURE antenna_strict_markers 0`` (897 s).
-- ``make check-flat``: PASS, setup +0.108 ns (func, slow) on the core reset
-  synchronizer into ``u_channel0``, where run 30 read -1.233 ns; hold
-  +0.047 ns (func, fast).
-- ``make check-scan``, ``check-reset`` and ``check-outline``, read latency
-  (4 cycles), withdrawn macro (62 views) and ``make top-grid-check``
-  (6.000 um): PASS.
+=========================  ===================================================
+Check                      Result
+=========================  ===================================================
+``pxi_channel`` sign-off   SIGNOFF PASS, 29 checks, setup +0.215 ns and hold
+                           +0.040 ns as in run 30
+``pxi_top`` sign-off       every check that had ended passed (26 by 10:20,
+                           LVS, gate-level runs and mutants among them), DRC
+                           still running (see below)
+``make check-antenna``     PASS, ``FIGURE antenna_strict_markers 0`` (897 s)
+``make check-flat``        PASS, setup +0.108 ns (func, slow) on the core reset
+                           synchronizer into ``u_channel0``, hold +0.047 ns
+                           (func, fast)
+scan, reset, outlines      PASS
+read latency               PASS, 4 cycles
+withdrawn macro            PASS, 62 views
+``make top-grid-check``    PASS, 6.000 um
+=========================  ===================================================
+
+On the same reset path run 30 had read -1.233 ns of flat setup. The top's
+sign-off here is not a release run, so its DRC runs the kit's extra rules
+too. Seven of its nine decks had ended with no marker at 10:12, and parts
+0 and 4 were still running.
 
 ``make top-grid-check`` rebuilt the top's routed base stage and the ECO
 before it measured, because the flow settings' section that holds

@@ -25,7 +25,7 @@ and cannot write it, so `signoff run ... --record` was then run on the same
 build for the checks that give those figures. The commits after cfd56fa
 change the documents, the run records, that record of figures and a
 report script (`scripts/sram_read_slack.tcl`), and nothing that the flow
-reads.
+reads. Sign-off's `record` check now compares with the figures of run 33.
 
 Release 1.0 contains the RTL and testbenches of both levels, their
 constraints by mode, the flow and ECO scripts, the sign-off
@@ -54,7 +54,7 @@ The targets of the requirements are compared below with run 33 alone.
 | partition outline | about 1.4:1, at most 722,000 um2 | 720.00 x 1,001.70 um (1.39:1) | | `scripts/check_outline.py`, signoff goals |
 | top outline | about 2.5:1, at most 6,370,000 um2 | | 3,988.32 x 1,595.16 um (2.50:1) | `scripts/check_outline.py`, signoff goals |
 | plain channels | at most 60 um | | 60.00 um | `scripts/check_outline.py` |
-| static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%; sum 0.131% and 0.152% | signoff ir, `scripts/ir_total.py` |
+| static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%, sum 0.131% and 0.152% | signoff ir, `scripts/ir_total.py` |
 | TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | `make top-grid-check` |
 | withdrawn 1,024 x 16 macro | absent | absent | absent (62 views of both levels) | `scripts/check_withdrawn_macro.py` |
 | DRC, LVS | clean | clean (590 rules), clean | clean (590 rules), clean | signoff drc, lvs |
@@ -65,7 +65,7 @@ The targets of the requirements are compared below with run 33 alone.
 | coverage, lines and branches | 90% | 100%, 97.2% | 99.8%, 97.8% | signoff coverage |
 | scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 718, 718, 718, 717 flops | `scripts/scan_shift.py` |
 | four-state reset run | no unknown control output | | pass on RTL and final netlist | `scripts/reset_xcheck.py` |
-| cells at synthesis (placed) | planned 17,000 and 11,000 placed; corrected plan 11,586 (13,599) and 8,375 (15,605) | 11,586 (13,723) | 8,375 (15,016) | signoff size, placement |
+| cells at synthesis (placed) | planned 17,000 and 11,000 placed, corrected to 11,586 (13,599) and 8,375 (15,605) | 11,586 (13,723) | 8,375 (15,016) | signoff size, placement |
 
 The planned cell counts are corrected in the specification (section 11)
 to those of run 26: `TAPS` is at its maximum of 4, and no logic is added
@@ -77,9 +77,9 @@ to reach a size. Synthesis counts leave out the buffers that ABC inserts.
   cells, so run 33 ran 590 rules at each level. On the release build the
   partition's 862 rules, the extra ones included, found no marker
   (`signoff run signoff/pxi_channel.toml --only drc`, runs/33). The top's
-  extra rules ran on run 32's build, whose layout equals the release's:
-  seven of nine decks ended with no marker, and two had not ended when the
-  release was recorded.
+  extra rules ran on run 32's build, whose layout equals the release's.
+  Seven of their nine decks ended with no marker, and two had not ended
+  when the release was recorded.
 - The density rules were not run by sign-off (`note: density was not
   checked`), since the flow adds no metal fill. Fill and its density rules
   are left to the chip (`doc/integration.rst`, section 6).
@@ -105,16 +105,23 @@ to reach a size. Synthesis counts leave out the buffers that ABC inserts.
   repair, because a third round once stopped on a global route that the
   resizer could not read (`RSZ-0074`, runs/32). The cause of that error was
   not found.
+- The top's global-route stage leaves a congestion report in the root of
+  the checkout, in a file whose name is a line of dashes (seen in run 33's
+  clone, written during `5_1_grt`). The `global_route` calls of
+  `flow/pxi_top/route_repair.tcl` name no report file, which is the likely
+  cause. It was not changed after the release, to keep the flow as run.
 
 RTL freeze: the RTL of both levels is frozen from commit e5ee80c. Later RTL
-changes need a reason from a report or a failing test. The first
-full pass called for one change: the top's gate-level check failed from
-random starts on the partition's read-latency assertion, which fired before
-the first reset, so the line buffer's checks now wait for it (the netlist is
+changes need a reason from a report or a failing test. The first full
+pass called for one change. The top's gate-level check failed from random
+starts on the partition's read-latency assertion, which fired before the
+first reset, so the line buffer's checks now wait for it (the netlist is
 unchanged). The closure work since (runs 20 to 33) changed constraints,
 flow and checks only.
 
 ## Documents
+
+The documents and records are listed below.
 
 | Document | Content |
 |---|---|
@@ -132,10 +139,12 @@ The project needs the installed sign-off command `signoff` (its verdict is
 the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 its built-in slang reader), Verilator, Icarus Verilog, KLayout with its
 Python module, Python 3.11, GNU make and the IHP SG13G2 PDK (`$PDK_ROOT`).
-Nothing of the PDK is kept in the repository; the flow makes a run-time copy
+Nothing of the PDK is kept in the repository. The flow makes a run-time copy
 of the platform under `build/` without the withdrawn macro.
 
 ## Use
+
+The main make targets are listed below.
 
 | Command | Does |
 |---|---|
@@ -145,8 +154,8 @@ of the platform under `build/` without the withdrawn macro.
 | `make top-final` | top from RTL to GDS, with the partition's abstract, ending with the ECO stage on extracted parasitics (`flow/pxi_top/eco.tcl`) |
 | `make own-checks` | scan shift, four-state reset run, flat timing with the clock at each partition, outlines, IR sum, antenna rules on the merged top layout with drawn diodes only (`make check-antenna`) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, with a manifest of sizes and checksums |
-| `make signoff` | every level from RTL to GDS, `signoff run --record` on each level, and the project's own checks (about 4.5 hours, most of it the top's extra DRC rules) |
+| `make signoff` | every level from RTL to GDS, `signoff run --record` on each level, and the project's own checks (about 4 hours, most of it the top's extra DRC rules) |
 | `make release` | `make signoff` with `signoff run --release` on each level, which holds the figures to `runs/signoff.csv` and leaves out the extra DRC rules above 10,000 cells, and a hand-off manifest that names the run and its commit (about 1 h 45 min) |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
 
-`build/` holds every output; it may be a link to a cache folder.
+`build/` holds every output, and it may be a link to a cache folder.
