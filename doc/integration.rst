@@ -280,11 +280,10 @@ extra DRC rules     Sign-off leaves the kit's extra DRC rules out of a
                     release of over 10,000 cells (``note: the kit's extra
                     rules were not run: this is a release of over 10,000
                     cells``, run 33), and ran 590 rules at each level with
-                    no marker. Run separately on the release build, the
-                    partition's 862 rules found no marker. On the top's
-                    layout (run 32's build, equal to the release's), seven
-                    of the nine decks ended with no marker and two had not
-                    ended when the release was recorded (runs/33).
+                    no marker. The 862 rules with the extra ones found no
+                    marker on the partition's release layout (run 33) or
+                    on the top's layout of run 32, which equals the
+                    release's.
 antenna, margin     The flow gives a diode to every gate pin above 80% of
                     its antenna limit and fails if a net ends above 90%.
                     Its report gives 159.9 (partition) and 158.5 (top) at

@@ -92,9 +92,8 @@ Check                      Result
 =========================  ===================================================
 ``pxi_channel`` sign-off   SIGNOFF PASS, 29 checks, setup +0.215 ns and hold
                            +0.040 ns as in run 30
-``pxi_top`` sign-off       every check that had ended passed (26 by 10:20,
-                           LVS, gate-level runs and mutants among them), DRC
-                           still running (see below)
+``pxi_top`` sign-off       SIGNOFF PASS, 30 checks, DRC with 862 rules
+                           (the extra ones included) in 11,262 s
 ``make check-antenna``     PASS, ``FIGURE antenna_strict_markers 0`` (897 s)
 ``make check-flat``        PASS, setup +0.108 ns (func, slow) on the core reset
                            synchronizer into ``u_channel0``, hold +0.047 ns
@@ -106,12 +105,15 @@ withdrawn macro            PASS, 62 views
 =========================  ===================================================
 
 On the same reset path run 30 had read -1.233 ns of flat setup. The top's
-sign-off here is not a release run, so its DRC runs the kit's extra rules
-too. Seven of its nine decks had ended with no marker at 10:12, and parts
-0 and 4 were still running.
+sign-off here is not a release run, so its DRC ran the kit's extra rules
+too, and ended at 11:54 with no marker::
+
+   PASS  drc          3 of 3 items passed, 11262 s
+   SIGNOFF PASS pxi_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 ``make top-grid-check`` rebuilt the top's routed base stage and the ECO
 before it measured, because the flow settings' section that holds
 ``ECO_REPAIR_ROUNDS`` had changed since the base stage was routed. The
 rebuilt ECO printed the same lines as trial 3, and ``make check-flat``
-read the rebuilt databases. ``make check-ir`` was not run on this build.
+read the rebuilt databases. ``make check-ir`` passed after the top's
+sign-off ended.

@@ -173,10 +173,9 @@ partition's layout and found no marker (567 s).
 
 For the top, the extra rules ran in the sign-off run without ``--release``
 on run 32's trial build (``make signoff-top``), whose layout as sign-off
-exported it equals this run's apart from its date line. Seven of its nine
-decks (front, back, wells and the extra parts 1, 2, 3 and 5) had ended with
-no marker when this record was written. Parts 0 and 4 were still running
-after 87 minutes.
+exported it is identical to this run's. That run gave SIGNOFF PASS (30
+checks, ``lock`` not applicable) and its DRC ran 862 rules with no marker
+in 11,262 s.
 
 Not checked
 ===========

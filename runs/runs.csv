@@ -36,6 +36,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 30,pxi_channel,release run (signoff --release),0.215,0.0,0.040,0,0,186079,13723,63cd752
 30,pxi_top,release run (signoff --release; slack and electrical fail),-0.761,-1.113,0.048,0,0,343074,15014,63cd752
 31,pxi_top,ECO repair rounds on run 30's build (signoff timing and electrical only),0.216,,0.048,,,343090,,21fc13c
-32,pxi_top,ECO limit buffers on run 30's build (trial 3; signoff without drc),0.235,,0.047,,,343101,15016,cfd56fa
+32,pxi_top,ECO limit buffers on run 30's build (trial 3; then whole signoff PASS with extra drc rules),0.235,,0.047,,0,343101,15016,cfd56fa
 33,pxi_channel,release 1.0 (make release; signoff --release PASS),0.215,0.0,0.040,0,0,186079,13723,cfd56fa
 33,pxi_top,release 1.0 (make release; signoff --release PASS),0.235,0.0,0.047,0,0,343101,15016,cfd56fa

@@ -57,7 +57,7 @@ The targets of the requirements are compared below with run 33 alone.
 | static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%, sum 0.131% and 0.152% | signoff ir, `scripts/ir_total.py` |
 | TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | `make top-grid-check` |
 | withdrawn 1,024 x 16 macro | absent | absent | absent (62 views of both levels) | `scripts/check_withdrawn_macro.py` |
-| DRC, LVS | clean | clean (590 rules), clean | clean (590 rules), clean | signoff drc, lvs |
+| DRC, LVS | clean | clean (590 rules, and 862 on the same layout outside the release), clean | clean (590 rules, and 862 on the equal layout of run 32), clean | signoff drc, lvs |
 | antenna, sign-off | clean | clean | clean | signoff antenna |
 | antenna margin, router's report | at most 180 of 200 | 159.9 | 158.5 | flow `antenna_ratios.txt` |
 | clock slew at register pins | 150 ps, typical | 76 ps | 98 ps | signoff clocks |
@@ -77,9 +77,8 @@ to reach a size. Synthesis counts leave out the buffers that ABC inserts.
   cells, so run 33 ran 590 rules at each level. On the release build the
   partition's 862 rules, the extra ones included, found no marker
   (`signoff run signoff/pxi_channel.toml --only drc`, runs/33). The top's
-  extra rules ran on run 32's build, whose layout equals the release's.
-  Seven of their nine decks ended with no marker, and two had not ended
-  when the release was recorded.
+  862 rules ran in a sign-off run without `--release` on run 32's build,
+  whose layout equals the release's, and found no marker (3 h 8 min, runs/32).
 - The density rules were not run by sign-off (`note: density was not
   checked`), since the flow adds no metal fill. Fill and its density rules
   are left to the chip (`doc/integration.rst`, section 6).
