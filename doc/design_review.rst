@@ -135,6 +135,44 @@ resampling pixel integrator specification*.
        completes (section 8.3).
      - ``+test=windows``
 
+The release 1.1 change (*barinas-pxi resampling pixel integrator
+specification*, section 14) was worked through against the interface
+specification in the same way. The faults below could be shown. C2 was
+found when the bench, written from the specification, first ran on the
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The register write lasts one ``cfg_clk`` cycle, two edges of
+       ``clk``. A clear taken on both edges clears a drop counted on the
+       first one, which the request forbids.
+     - serious
+     - The core takes the clear on the second edge only, which is the next
+       ``cfg_clk`` edge, and the drops of that edge count from 0.
+     - ``+test=clear_cancel`` and the fault "clear one ``clk`` edge early"
+   * - C2
+     - The specification gave no edge on which a drop is counted, so a clear
+       that meets a drop had no stated outcome. The bench, written from the
+       specification, counted a dropped start on T and failed.
+     - moderate
+     - The interface specification states the count edges, T - 1 for a
+       dropped start and E + 2 for a cancelled one (section 3).
+     - ``+test=clear``, ``+test=clear_cancel``
+   * - C3
+     - ``register_write_strobe`` carried strobes 1 and 0 only, so a write
+       with strobes 3 or 2 alone could not clear the count.
+     - moderate
+     - The slave passes all four strobes to the register unit.
+     - ``+test=clear`` and the fault "strobes 3 and 2 do not clear"
+
 2. Points judged on the layout
 ==============================
 

@@ -98,8 +98,11 @@ Port               Dir    Width        Side    Function
 ============
 
 The AXI4-Lite slave decodes 16-bit byte addresses, and bits 1 and 0 are
-ignored. The registers are listed below. Unused bits read 0, and writes to
-read-only registers are ignored and answered with OKAY.
+ignored. The registers of release 1.1 are listed below. Unused bits read 0,
+and writes to read-only registers are ignored and answered with OKAY. A
+register of access type RO/WC reads like a read-only one, and any write to
+it with at least one byte strobe set clears the whole register to 0,
+whatever the data. Release 1.0 has ``DROPPED`` as RO.
 
 =======  ================  ======  ============  ============================================
 Offset   Name              Access  Reset         Fields
@@ -112,7 +115,7 @@ Offset   Name              Access  Reset         Fields
 0x0014   ``PIXEL_COUNT``   RW      0x00000400    bits 10 to 0, output pixels a line (M)
 0x0018   ``FRAME_LENGTH``  RW      0x00000200    bits 15 to 0, lines a frame (F)
 0x001C   ``PERIOD``        RO      0x00000000    bits 24 to 0, scan period in samples (2P)
-0x0020   ``DROPPED``       RO      0x00000000    bits 15 to 0, dropped lines, saturating
+0x0020   ``DROPPED``       RO/WC   0x00000000    bits 15 to 0, dropped lines, saturating
 0x0030   ``OFFSET0``       RW      0x00000000    bits 11 to 0, channel 0 offset
 0x0034   ``OFFSET1``       RW      0x00000000    bits 11 to 0, channel 1 offset
 0x0038   ``OFFSET2``       RW      0x00000000    bits 11 to 0, channel 2 offset
@@ -124,7 +127,18 @@ frame length of 0 is taken as 1. These registers read back as written, and
 the limits apply where the values are used.
 
 ``PERIOD`` and ``DROPPED`` are cleared by the core reset, and every
-read-write register by the configuration reset. The idle bit reads 1 while
+read-write register by the configuration reset. ``DROPPED`` counts up to
+0xFFFF and stays there until it is cleared by the core reset or by a write.
+A write to ``DROPPED`` is accepted whether or not the idle bit is set, is
+answered with OKAY, and clears the count while acquisition goes on. The
+clear takes effect on the ``clk`` edge that ends the ``cfg_clk`` cycle in
+which the slave takes the write, which is the edge at which it raises
+``s_axi_bvalid``. A drop counted on an earlier edge is cleared, and one
+counted on that edge or later is counted after the clear. A line start
+whose first pair is taken at edge T and which is dropped is counted on edge
+T - 1, and a start that the sync edge E cancels is counted on edge E + 2
+(*barinas-pxi resampling pixel integrator specification*, sections 3.2 and
+8.3). The idle bit reads 1 while
 the enable bit is clear and the core has stopped, and 0 while the enable bit
 is set, so ``STATUS`` reads 0x00000001 after both resets.
 
@@ -175,6 +189,14 @@ enable cleared while no line runs and all has left     idle at once
 line start while a line is being integrated            the new line is dropped and counted
 line start with neither half free                      the new line is dropped and counted
 sync edge while a start of the last period is pending  the pending start is cancelled and counted as dropped
+write to ``DROPPED`` while lines are dropped           every drop before the clear is cleared, every drop
+                                                       after it is counted from 0
+write to ``DROPPED`` in the cycle of a drop            the drop is counted after the clear, so
+                                                       ``DROPPED`` reads 1 (2 for two drops in that cycle)
+read of ``DROPPED`` issued after the write response    returns the count after the clear, never the count
+                                                       from before it
+write to ``DROPPED`` at 0xFFFF                         cleared to 0, and counting resumes from there
+write to ``DROPPED`` with all byte strobes clear       nothing changes, OKAY
 ``rst_n`` during an AXI4-Lite transfer                 ``s_axi_aclk`` stops, the transfer completes after
                                                        the reset as it would have done without it
 ``s_axi_aresetn`` during an AXI4-Lite transfer         the transfer is discarded without a response

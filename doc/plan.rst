@@ -585,3 +585,34 @@ line's last word is taken on the pixel port. The limit is 4,200.
 The RTL of both levels is frozen from commit e5ee80c. A later change of the
 RTL needs a reason from a report or a failing test, and is recorded with it
 in runs/.
+
+14. Release 1.1
+===============
+
+Release 1.1 makes ``DROPPED`` clearable while acquisition runs. Any
+AXI4-Lite write to 0x0020 with a byte strobe set clears the count, and a
+drop that meets the clear is counted after it (*barinas-pxi interface and
+registers*, sections 3 and 4.2). Everything else is as in release 1.0.
+
+The register unit decodes the write and holds the request for the whole
+``cfg_clk`` cycle in which the slave takes it. That cycle spans two edges
+of ``clk``, so the core takes the clear only at the second one, which is
+also the next ``cfg_clk`` edge. The divider's state gives that edge, and no
+register or synchronizer is added, because ``cfg_clk`` is ``clk`` gated on
+every second edge and the crossing is timed as a synchronous one. During
+the clear the counter's next-state logic sees a count of 0, so the drops of
+that edge are added to 0. A read issued after the write response is sampled
+after that edge and cannot return the old count.
+
+The change was made as an ECO on the routed top of release 1.0, which the
+flow still builds from the unchanged RTL and scripts. The RTL and bench
+changes are patches in ``eco/``, applied to a copy under ``build/``. The
+partition is not changed. The gates, their places and the nets that were
+routed again are listed in the change record (*barinas-pxi release 1.1
+change record*).
+
+The registers, scan chains and clock tree of release 1.0 are kept, so the
+flip-flop counts of section 11 and the chain lengths of the integration
+notes still hold. The top gains the gates of the change and the hold delay
+cells that they need, and no cell of release 1.0 is moved or removed apart
+from filler cells.

@@ -474,3 +474,103 @@ draw, and top 2 and top 3 are those of ``--seed 2`` and ``--seed 3``.
 | ``write_bank[1]`` stuck at 0 in the read mask    | partition   | it acts only when bank 1 is read and written in     |
 | of bank 1                                        |             | one cycle, which the specification rules out        |
 +--------------------------------------------------+-------------+-----------------------------------------------------+
+
+7. Release 1.1
+==============
+
+Release 1.1 makes ``DROPPED`` clearable by a register write (*barinas-pxi
+interface and registers*, sections 3 and 4.2). The bench of release 1.0 is
+kept, and its change is the patch ``eco/tb.patch``, which make applies to a
+copy of ``tb/`` beside the patched RTL. Two runs are added through
+``eco/bench.json``, with cases under ``eco/cases/`` that
+``eco/cases/generate.py`` writes from the release's case generator and
+model. A plusarg ``+cases`` points the bench at that folder.
+
+7.1 Checks
+----------
+
+The bench keeps its own model of the count. Each case lists the edges on
+which drops are counted, a dropped start on T - 1 and a start cancelled by
+the sync edge E on E + 2. A write to 0x0020 with a strobe set clears the
+model on the edge at which the slave raises ``s_axi_bvalid``, a core reset
+clears it, and it saturates at 65,535. Every read of ``DROPPED`` in these
+cases is compared with the model, and a read whose window holds a counted
+drop fails the case itself. A new access kind aims the response of a write
+at a chosen edge, using the response latency measured on the write before,
+so that a clear can be placed on a drop's edge and on the edges beside it.
+Each case also names the meeting cases that it must reach, and the run fails
+at its end if one of them never happened.
+
+7.2 Runs
+--------
+
+The two runs are below.
+
+============== ============================================================ ======================
+Run            Content                                                      Shows
+============== ============================================================ ======================
+clear          drops of starts that arrive while a line is integrating;     section 4.2: clear in
+               counting with no clear, a write with no strobe, clears       traffic, read after
+               between drops with every strobe pattern, data value and      the response, resets
+               address bits 1 and 0, each read at once after its
+               response; a write and a read together; a clear with its
+               response held; a configuration reset, then a core reset
+               and then both, each followed by a clear in its first
+               cycle; both resets swept over 12 cycles of a clear; clears
+               aimed at a dropped start's edge and the edges beside it
+clear_cancel   starts cancelled by the next sync edge; clears aimed at a    section 4.2: clear
+               single drop and the edges beside it on both clock phases;    meeting one or two
+               sync trains that put two drops on one edge, with a clear     drops, saturation
+               on it (reads 2); 65,600 drops to saturation, reads of
+               0xFFFF and a write with no strobe; a clear at saturation
+               that meets a drop, after which counting resumes
+============== ============================================================ ======================
+
+The first version of the cases counted a dropped start on T, as the
+specification then gave no edge for the count. The clear run failed on the
+patched RTL (``DROPPED read at edge 36011: 0, expected 1``), because the
+line control counts the drop on the edge before the one that takes the
+first pair. The interface specification now states T - 1, the cases were
+written again from it, and both runs pass.
+
+7.3 Faults and mutants
+----------------------
+
+Seven patches in ``eco/faults/`` each break the clear in the patched RTL
+copy, and each is a ``[[fault]]`` of the sign-off configuration of the
+changed top. Each must make the run ``clear_cancel`` fail. The run of
+sign-off's ``faults`` check (``build/signoff_runs/eco_function``, 17:16 UTC
+on 26 December) caught all seven, with these first failing lines.
+
+===============================  ==================================================
+Fault                            First failing read of 0x0020
+===============================  ==================================================
+no clear                         data 3, expected 0 (edge 4319)
+clear one ``clk`` edge early     data 1, expected 0 (edge 5819)
+clear one ``cfg_clk`` cycle late data 0, expected 1 (edge 5017)
+clear overwrites the drop        data 0, expected 1 (edge 5017)
+strobes 3 and 2 do not clear     data 2, expected 1 (edge 7565)
+a write with no strobe clears    data 1, expected 2 (edge 13173)
+saturation kept over a clear     data 0xFFFF, expected 0x60 (edge 89623)
+===============================  ==================================================
+
+The early clear is not caught by the run ``clear``, since its dropped
+starts lie one edge from the cancelled ones. The bench's own guards were
+each seen to fail once on a bad case outside the repository: a read window
+that spans a drop, a write aimed too late, a response off its aimed edge, a
+meeting case never reached and a missing drop list.
+
+In the same sign-off run the patched top's bench caught 30 of 30 mutants
+over all modules and 18 of 20 in control logic, and covered 99.8% of lines
+and 97.8% of branches. The two survivors are those of release 1.0 (the
+table-access retry and the window capture enable, section 6).
+
+7.4 Not covered
+---------------
+
+* A clear in the first cycle after a core reset is taken and answered, and
+  counting restarts from 0, but the reset has already cleared the count and
+  no drop can come before a period is measured, so a lost clear there would
+  not be seen.
+* No run clears the count with ``test_mode`` high, where ``cfg_clk`` runs
+  at the rate of ``clk`` and the clear is taken on every second edge only.

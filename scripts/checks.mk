@@ -7,6 +7,10 @@ CHECK_TOP_RESULTS     ?= $(or $(TOP_FINAL_RESULTS),build/flow_top/results/ihp-sg
 CHECK_SIGNOFF         ?= build/signoff
 CHECK_WORK            ?= build/own_checks
 
+# The top's sign-off configuration and the RTL that its layout implements
+CHECK_TOP_NAME        ?= pxi_top
+CHECK_RTL_ROOT        ?= .
+
 .PHONY: own-checks check-scan check-reset check-flat check-outline check-ir check-antenna
 
 # Every check runs, and the target fails if any of them failed.
@@ -24,11 +28,11 @@ check-scan:
 # Four-state reset simulation on the RTL and the final netlists
 check-reset:
 	python3 scripts/reset_xcheck.py --netlist $(CHECK_TOP_RESULTS)/6_final.v \
-	  --partition $(CHECK_CHANNEL_RESULTS)/6_final.v --work $(CHECK_WORK)/reset
+	  --partition $(CHECK_CHANNEL_RESULTS)/6_final.v --rtl-root $(CHECK_RTL_ROOT) --work $(CHECK_WORK)/reset
 
 # Flat timing of both levels in each mode and corner
 check-flat:
-	CHANNEL_RESULTS=$(CHECK_CHANNEL_RESULTS) TOP_RESULTS=$(CHECK_TOP_RESULTS) \
+	CHANNEL_RESULTS=$(CHECK_CHANNEL_RESULTS) TOP_RESULTS=$(CHECK_TOP_RESULTS) TOP_SIGNOFF_NAME=$(CHECK_TOP_NAME) \
 	SIGNOFF_OUT=$(CHECK_SIGNOFF) FLAT_WORK=$(CHECK_WORK)/flat scripts/flat_timing.sh
 
 # Outlines, utilization and channels between partitions
@@ -39,7 +43,7 @@ check-outline:
 # Static IR drop of both levels added per rail
 check-ir:
 	python3 scripts/ir_total.py $(CHECK_SIGNOFF)/pxi_channel/report.json \
-	  $(CHECK_SIGNOFF)/pxi_top/report.json
+	  $(CHECK_SIGNOFF)/$(CHECK_TOP_NAME)/report.json
 
 # Antenna rules across the partition edges, on the merged top layout
 check-antenna:

@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 CHANNEL_RESULTS=${CHANNEL_RESULTS:-build/flow_channel/results/ihp-sg13g2/pxi_channel/base}
 TOP_RESULTS=${TOP_RESULTS:-build/flow_top/results/ihp-sg13g2/pxi_top/base_eco}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff}
+TOP_SIGNOFF_NAME=${TOP_SIGNOFF_NAME:-pxi_top}
 WORK=${FLAT_WORK:-build/own_checks/flat}
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
@@ -61,7 +62,7 @@ for role in slow fast; do
     liberty="$liberty $KIT/sg13g2_sram/lib/${sram}_${SRAM_CORNER[$role]}.lib"
   done
   partition_spef=$(parasitics pxi_channel "$CHANNEL_RESULTS" "$corner")
-  spef="$(parasitics pxi_top "$TOP_RESULTS" "$corner") {}"
+  spef="$(parasitics "$TOP_SIGNOFF_NAME" "$TOP_RESULTS" "$corner") {}"
   for channel in 0 1 2 3; do
     spef="$spef $partition_spef u_channel$channel"
   done

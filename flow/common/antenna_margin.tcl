@@ -102,8 +102,11 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
         $::env(ANTENNA_REPAIR_SHARE) of their limit on [dict size $diode_nets] nets"
   if {![dict size $diode_nets]} break
 
-  # Legalize the diodes alone, then route their nets again
-  global_route -start_incremental
+  # Legalize the diodes alone, then route their nets again. Each route,
+  # the start of an incremental one too, names its congestion report, or
+  # the router can write one into the working folder.
+  global_route -start_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/antenna_congestion_start_round$round.rpt
   set locked {}
   foreach inst [$antenna_block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_diodes [$inst getName]]} {
@@ -116,7 +119,8 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/antenna_congestion_round$round.rpt
   dict for {name net} $diode_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

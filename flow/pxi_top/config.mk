@@ -172,7 +172,7 @@ export ANTENNA_REPAIR_SHARE  = 0.80
 export ANTENNA_LIMIT_SHARE   = 0.90
 export ANTENNA_ROUNDS        = 5
 
-# Repair rounds on the routed wires of the ECO, until one changes nothing
+# Repair rounds on the routed wires of the ECO, until no miss is left
 export ECO_REPAIR_ROUNDS     = 4
 
 # Plain fill only, because the decap cells break M1.b next to routed

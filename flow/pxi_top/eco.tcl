@@ -59,7 +59,7 @@ report_eco_figures "before repair"
 # ------------------------------------------------------------------
 
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_start.rpt
 
 set old_masters [dict create]
 foreach inst [$block getInsts] {
@@ -200,7 +200,8 @@ for {set round 1} {$round <= 2} {incr round} {
 # electrical limits first; only the changed cells move, and only their
 # nets are routed again. A round's new wires can overload a buffer in
 # turn (335 fF on a reset fanout buffer after one round), so the rounds
-# go on until a repair changes nothing, up to ECO_REPAIR_ROUNDS.
+# go on until no load, transition, fanout or setup miss is left, up to
+# ECO_REPAIR_ROUNDS.
 read_extracted $spef_dir
 report_eco_figures "after routing"
 
@@ -283,8 +284,8 @@ proc buffer_extracted_violators {} {
 }
 
 # A net is routed again when its pins changed or one of its cells was
-# resized. Buffers that the round removed leave their loads on the
-# driver's net, which the pin lists show.
+# resized. The rounds remove no buffer, so a pin list changes where a
+# buffer was added.
 proc net_connections {block} {
   set connections [dict create]
   foreach net [$block getNets] {
@@ -304,7 +305,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
   }
   set old_connections [net_connections $block]
-  global_route -start_incremental
+  global_route -start_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_start_round$round.rpt
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   buffer_extracted_violators
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
@@ -340,7 +341,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
     break
   }
 
@@ -349,7 +350,7 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
   dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -18,14 +18,18 @@ check_placement -verbose
 
 # An incremental route takes the changed nets last, when the rows north
 # of the partitions are full, and sends them south round a partition.
-# Every net is routed again after each repair instead.
-global_route -congestion_iterations 30 -verbose
+# Every net is routed again after each repair instead. Each route names
+# its congestion report: without one, the router wrote it into the
+# checkout's root under a garbled name.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_1.rpt
 
 # Second repair on the new routes
 repair_on_routes 0.05
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_2.rpt
 
 # Antennas on the final routes
 repair_antennas -iterations 3 -ratio_margin 20

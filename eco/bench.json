@@ -1,0 +1,9 @@
+{
+  "plusargs": [
+    "+test=clear +cases=eco/cases",
+    "+test=clear_cancel +cases=eco/cases"
+  ],
+  "data": [
+    "eco/cases"
+  ]
+}
