@@ -25,3 +25,17 @@ pxi_top,setup_slack_ns,0.234841
 pxi_top,synth_cells,9035
 pxi_top,timed_endpoints,19200
 pxi_top,wire_length_um,1.98616e+06
+pxi_top_eco,bench_line_cycles,4121
+pxi_top_eco,cell_area_um2,343468
+pxi_top_eco,core_area_um2,6.02798e+06
+pxi_top_eco,die_area_um2,6.36201e+06
+pxi_top_eco,excepted_endpoints,6
+pxi_top_eco,exceptions,6
+pxi_top_eco,hold_slack_ns,0.048149
+pxi_top_eco,max_delays_ns,10
+pxi_top_eco,period_ns,10
+pxi_top_eco,power_mw,55.8975
+pxi_top_eco,setup_slack_ns,0.226135
+pxi_top_eco,synth_cells,9171
+pxi_top_eco,timed_endpoints,19200
+pxi_top_eco,wire_length_um,1.9898e+06
