@@ -563,7 +563,11 @@ meeting case never reached and a missing drop list.
 In the same sign-off run the patched top's bench caught 30 of 30 mutants
 over all modules and 18 of 20 in control logic, and covered 99.8% of lines
 and 97.8% of branches. The two survivors are those of release 1.0 (the
-table-access retry and the window capture enable, section 6).
+table-access retry and the window capture enable, section 6). The release
+run of release 1.1 (run 35 of runs/) gave the same counts, caught the
+seven faults again, and passed all 12 runs on the RTL and on each of the
+synthesized and final netlists (24 gate-level runs, each from four start
+states).
 
 7.4 Not covered
 ---------------

@@ -39,3 +39,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 32,pxi_top,ECO limit buffers on run 30's build (trial 3; then whole signoff PASS with extra drc rules),0.235,,0.047,,0,343101,15016,cfd56fa
 33,pxi_channel,release 1.0 (make release; signoff --release PASS),0.215,0.0,0.040,0,0,186079,13723,cfd56fa
 33,pxi_top,release 1.0 (make release; signoff --release PASS),0.235,0.0,0.047,0,0,343101,15016,cfd56fa
+34,pxi_top,release 1.1 ECO on the release 1.0 build (attempt 8; signoff without drc: goals missed at 84 rerouted nets),0.226,0.0,0.048,,,343468,15049,dc34303
+35,pxi_channel,release 1.1 (make release; signoff --release PASS; layout equal to run 33's),0.215,0.0,0.040,0,0,186079,13723,55f8e82
+35,pxi_top,release 1.1 (make release; release 1.0 top rebuilt; signoff --release PASS),0.235,0.0,0.047,0,0,343101,15016,55f8e82
+35,pxi_top_eco,release 1.1 (make release; changed top; signoff --release PASS),0.226,0.0,0.048,0,0,343468,15049,55f8e82
