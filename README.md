@@ -133,8 +133,8 @@ and the changed top's count is that of the patched RTL.
   taper marks of their wire ends. Why the router lays the clock nets again
   was not analysed (`doc/change_1_1.rst`, section 3).
 - OpenROAD's extraction changes the stored wires of the database: it
-  drops the router's patches and reorders paths that the router then
-  reads as diagonal (DRT-1010). The change's script therefore extracts a
+  drops the router's patches, and after it the detailed router reads some
+  stored paths as diagonal (DRT-1010). The change's script therefore extracts a
   copy in a run of its own (runs/34). Release 1.0's repair on extracted
   parasitics met the same router error, so it routes every signal net
   again.
