@@ -102,7 +102,13 @@ Extra DRC rules
 A release above 10,000 cells leaves out the kit's extra DRC rules, so the
 three sign-off runs ran 590 rules. The changed top's 862 rules ran in a
 sign-off run of their own (``signoff run signoff/pxi_top_eco.toml --only
-drc``) on run 34's layout, which equals the release's: DRCRESULT.
+drc``) on run 34's layout, which equals the release's, from 18:41 to
+21:16 UTC (9,403 s), and passed::
+
+   PASS  drc          3 of 3 items passed, 9403 s
+   deck: ran 862 KLayout rules; markers in build/signoff_runs/eco_drc/drc
+
+Every rule report of the run held no marker.
 
 Record
 ======

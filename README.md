@@ -77,7 +77,7 @@ release 1.0's top in run 33.
 | static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.067%, VSS 0.100%, sum 0.131% and 0.152% | VDD 0.067%, VSS 0.100%, sum 0.131% and 0.152% | signoff ir, `scripts/ir_total.py` |
 | TopMetal2 spacing | 5 um beside wide lines | | 6.000 um closest | 6.000 um closest | `scripts/check_tm2_spacing.py` |
 | withdrawn 1,024 x 16 macro | absent | absent | absent (62 views of both levels) | absent (70 views of both levels and both tops) | `scripts/check_withdrawn_macro.py` |
-| DRC, LVS | clean | clean (590 rules), clean | clean (590 rules, and 862 on the equal layout of run 32), clean | DRC11 | signoff drc, lvs |
+| DRC, LVS | clean | clean (590 rules), clean | clean (590 rules, and 862 on the equal layout of run 32), clean | clean (590 rules, and 862 on the equal layout of run 34), clean | signoff drc, lvs |
 | antenna, sign-off | clean | clean | clean | clean | signoff antenna |
 | antenna margin, router's report | at most 180 of 200 | 159.9 | 158.5 | 158.5 | flow `antenna_ratios.txt` |
 | clock slew at register pins | 150 ps, typical | 76 ps | 98 ps | 98 ps | signoff clocks |
@@ -98,8 +98,9 @@ and the changed top's count is that of the patched RTL.
 - Sign-off leaves the kit's extra DRC rules out of a release above 10,000
   cells, so run 35 ran 590 rules at each level. The changed top's 862
   rules, the extra ones included, ran in a sign-off run of their own on the
-  trial layout of run 34, whose final DEF and GDS equal the release's
-  (DRC862). The partition's 862 rules found no marker on release 1.0's
+  trial layout of run 34, whose final DEF and GDS equal the release's,
+  and found no marker (`signoff run signoff/pxi_top_eco.toml --only drc`,
+  2 h 37 min, runs/35). The partition's 862 rules found no marker on release 1.0's
   build (runs/33), whose partition layout run 35 rebuilt unchanged, and
   release 1.0's top found none on run 32's build (runs/32).
 - The density rules were not run by sign-off (`note: density was not
