@@ -79,9 +79,10 @@ clear driver at the mean of its masks) and legalizes the new gates with
 every other cell locked. It routes the changed nets along new global routes
 and keeps every other wire. The routed state is extracted from a copy of
 the database in a run of its own, because extraction drops the router's
-patches, and after it the router reads some stored paths as diagonal. Hold is then repaired on the count
-registers alone, since the flow's two-corner view shows hold misses that
-sign-off does not, on paths that the change does not touch. Antenna diodes
+patches, and after it the router reads some stored paths as diagonal.
+Hold is then repaired on the count registers alone, since the flow's
+two-corner view shows hold misses that sign-off does not, on paths that the
+change does not touch. Antenna diodes
 are added for a margin as in the release. Release 1.0's fillers are put
 back with their names wherever no new cell lies, and the sites left free
 take new fillers.
