@@ -71,14 +71,16 @@ rounds on routed wires. Its first round added 326 cells and its second
 15, and the rounds then ended with setup +0.10 ns and hold +0.12 ns in
 the flow's view. An earlier attempt with 0.15 ns had added 487 delay
 cells and lost 0.31 ns of setup in its first round, and its third round
-stopped on a stale global route::
+stopped on a global route that the resizer could not read::
 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout573/X' and net 'net572' at grid (867600, 1198800): found route to 1 pins, expected 8
 
-This is the error of run 32, met again in a third round. The global route
-of a fanout net reached one of its eight pins at the start of the round,
-after two rounds that had routed changed nets again; why the route was
-left stale was not found. The rounds now make the global routes anew for
+This is the error of run 32, met again in a third round. The resizer
+found the global route of a fanout net reaching one of its eight pins at
+the start of the round, after two rounds that had routed changed nets
+again. Run 42 later traced it: the net, its cells and its route were
+unchanged since the ECO's start, and the route reached every pin. The
+rounds now make the global routes anew for
 every net when the error comes, and run the repair again (commit
 2f0b2da). The third routed top did not reach a third round.
 
