@@ -274,6 +274,7 @@ P1   sign-off's partition figure comes from a    acquisition power of both level
      workload a third table loading
 P2   a release compares its figures with the     the candidate's figures recorded by ``make
      record within 2%                            signoff`` and committed before ``make release``
+                                                 (run 41: 14 of 14 and 16 of 16 figures held)
 P3   a kept coefficient word or tap can be       no word or tap is kept, since the SRAMs take
      stale                                       0.29 mW in all (section 15.2)
 P4   the folded bench has twelve runs and is     the seven ``DROPPED`` faults in the top's
@@ -288,15 +289,15 @@ P4   the folded bench has twelve runs and is     the seven ``DROPPED`` faults in
 Fast-corner hold at the partition boundary depends on how the top's clock
 tree allows for the partitions' insertion delay. No failing case could be
 shown from the plan, and it is judged by the flat timing across the levels.
-On the final top of the release run (run 33 of runs/), ``make
-check-flat`` gives +0.063 ns of hold at the partition boundary at the fast
+On the final top of the release 1.2 run (run 41 of runs/), ``make
+check-flat`` gives +0.116 ns of hold at the partition boundary at the fast
 corner, from the partitions' pixel outputs to the output merge, and
-+0.047 ns between registers overall, the figure of the top's own sign-off.
-The +0.001 ns once read inside the partitions came from netlists without
-their antenna diodes (run 23). Each placement receives its clock with at
-most 0.131 ns of transition at the fast corner (run 33), against 0.25 ns
-allowed by the flat check, because the partition is timed with the
-0.26 ns of its ``sg13g2_buf_1`` driver (*barinas-pxi integration notes*,
-section 7). The same check met setup with +0.108 ns at the slow corner,
-from the core reset synchronizer into ``u_channel0``, and hold at the slow
-and fast corners that it times.
++0.056 ns between registers overall (release 1.0, run 33: +0.063 and
++0.047 ns). The +0.001 ns once read inside the partitions came from
+netlists without their antenna diodes (run 23). Each placement receives
+its clock with at most 0.083 ns of transition at the fast corner (run 41),
+against 0.25 ns allowed by the flat check, because the partition is timed
+with the 0.26 ns of its ``sg13g2_buf_1`` driver (*barinas-pxi integration
+notes*, section 7). The same check met setup with +1.366 ns at the
+boundary at the slow corner, from the core reset synchronizer into
+``u_channel2``, and hold at the slow and fast corners that it times.

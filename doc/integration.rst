@@ -15,7 +15,7 @@ SRAMs and four placements of the channel partition ``pxi_channel``
 1.1 Outline
 -----------
 
-The outlines of the layouts are below (run 33).
+The outlines of the layouts are below (run 41).
 
 ===============  ===================  ===================  ============
 Level            Die (um)             Core (um)            Width:height
@@ -34,7 +34,7 @@ whole outline, and no chip wire may cross the block.
 Signal pins are 0.20 x 1.00 um on Metal2 on the south and north edges, and
 1.00 x 0.20 um on Metal3 on the west and east edges. They are placed by
 ``flow/pxi_top/floorplan.py``. Their order is below, with the pin centres
-taken from the final DEF of run 33.
+taken from the final DEF of run 41.
 
 =====  ======================================================  =====  ==================
 Edge   Ports in order                                          Pitch  Position (um)
@@ -123,7 +123,7 @@ at the ``clk`` pin. The chip must therefore take the mean arrival below
 as the insertion delay of the block and balance its tree, to clock the
 converters and the pixel receiver together with those registers. Any
 difference counts against the budgets of section 1.3. The figures are from
-the sign-off report of run 33, counted from the ``clk`` port behind the
+the sign-off report of run 41, counted from the ``clk`` port behind the
 ``sg13g2_buf_4`` that the SDC places there. The spread is the largest
 distance of a port register from the mean, which sign-off holds to 0.5 ns,
 and the clock-pin slew is held to 150 ps at the typical corner.
@@ -131,11 +131,11 @@ and the clock-pin slew is held to 150 ps at the typical corner.
 =========================================  ========  ========  ========
 Figure                                     slow      typical   fast
 =========================================  ========  ========  ========
-``clk`` mean arrival, ``func``             3.726 ns  2.383 ns  1.659 ns
-``clk`` mean arrival, ``shift``            3.700 ns  2.369 ns  1.648 ns
-``cfg_clk`` mean arrival                   3.385 ns  2.203 ns  1.513 ns
-``clk`` port registers, spread, ``func``   0.390 ns  0.240 ns  0.161 ns
-clock-pin slew, worst                                98 ps
+``clk`` mean arrival, ``func``             4.258 ns  2.597 ns  1.677 ns
+``clk`` mean arrival, ``shift``            4.215 ns  2.570 ns  1.658 ns
+``cfg_clk`` mean arrival                   3.691 ns  2.246 ns  1.433 ns
+``clk`` port registers, spread, ``func``   0.211 ns  0.180 ns  0.169 ns
+clock-pin slew, worst                                78 ps
 =========================================  ========  ========  ========
 
 The chip should drive ``clk`` at least as strongly as a ``sg13g2_buf_4``.
@@ -186,7 +186,7 @@ interface and registers document, section 4.3).
 All flops are on scan chains, and each clock gate takes ``test_mode`` on
 its test enable. The twelve chains run from ``scan_in`` to ``scan_out`` on
 the west edge. Their lengths below were traced on the final netlists by
-``scripts/scan_shift.py`` in run 33.
+``scripts/scan_shift.py`` in run 41.
 
 ===============================  ===================  ========================
 Bits                             Chains in            Flops a chain
@@ -199,7 +199,7 @@ Shifting needs ``test_mode`` and ``scan_en`` high, both resets held high and
 ``clk`` at 40 ns. The same script shifted the final netlists in this way for
 1,454 cycles, with the inputs changed and the outputs sampled at the falling
 edge of ``clk``, and each chain returned its pattern after as many cycles as
-it has flops (run 33). The longest chain loads in 718 cycles, 28.7 us. Scan
+it has flops (run 41). The longest chain loads in 718 cycles, 28.7 us. Scan
 ports have 40% of the period, 16 ns, on each side.
 
 Of the test modes, only the shift is signed off. A capture cycle
@@ -212,7 +212,7 @@ flow of the chip.
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal. Its supply
 pins are the 10 um TopMetal2 lines of the top's grid, which run east and
-west over the whole width. They are listed below from the LEF of run 33, by
+west over the whole width. They are listed below from the LEF of run 41, by
 the lower edge of each line.
 
 =======  ======  ====================================================================
@@ -228,12 +228,12 @@ The straps of both nets and the ``VDD`` ring lines reach from x 0.74 to
 3,987.58 um, and the ``VSS`` ring lines from 16.74 to 3,971.58 um. The chip
 must join its grid to these lines on TopMetal2 at the west and east edges.
 Inside, they feed vertical TopMetal1 straps (4.0 um at a 75.6 um pitch) and
-the supply pins of the partitions. TopMetal2 carries power only, and run 33
+the supply pins of the partitions. TopMetal2 carries power only, and run 41
 has no signal wire on it.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is
 wider than 5 um and they run side by side for more than 50 um. The closest
-such pair in the block is 6.000 um apart (``make top-grid-check``, run 33).
+such pair in the block is 6.000 um apart (``make top-grid-check``, run 41).
 The ring lines on the south and north edges lie 0.74 um inside the die. A
 wide chip line that runs along those edges must therefore stay at least
 4.26 um outside the block.
@@ -242,30 +242,30 @@ Sign-off takes the static IR drop with an ideal supply on the pins of each
 level, the partition's TopMetal1 lines and the top's TopMetal2 lines, under
 the power of its workload run. The drops of the two levels add, and the
 specification shares its 3% per rail as 1.5% for each level. The figures
-are below, from run 33, with their sum from ``make check-ir`` on the same
+are below, from run 41, with their sum from ``make check-ir`` on the same
 run, in percent of 1.2 V.
 
 =====  =================  ================  ================  =================
 Rail   Partition          Top               Sum               Left of 3%
 =====  =================  ================  ================  =================
-VDD    0.064% (0.77 mV)   0.067% (0.80 mV)  0.131% (1.57 mV)  2.869% (34.4 mV)
-VSS    0.052% (0.63 mV)   0.100% (1.20 mV)  0.152% (1.83 mV)  2.848% (34.2 mV)
+VDD    0.032% (0.38 mV)   0.033% (0.40 mV)  0.065% (0.78 mV)  2.935% (35.2 mV)
+VSS    0.024% (0.29 mV)   0.051% (0.62 mV)  0.075% (0.90 mV)  2.925% (35.1 mV)
 =====  =================  ================  ================  =================
 
 The ideal supply covers each pin line over its whole length. The drop
 along the 3,987 um TopMetal2 lines from the points where the chip feeds them
 is therefore not in these figures. It belongs to the chip's analysis
 together with the chip's grid, and the last column is what both may take if
-the chip holds the block to 3% per rail. The workload power of run 33 is
-55.9 mW at the typical corner, about 47 mA at 1.2 V. It is an estimate,
+the chip holds the block to 3% per rail. The workload power of run 41 is
+24.4 mW at the typical corner, about 20 mA at 1.2 V. It is an estimate,
 because its activity comes from a simulation without cell delays, which
-leaves out glitch power, and each partition counts with the 8.21 mW of the
-partition bench (run 33).
+leaves out glitch power, and each partition counts with the 3.97 mW of the
+partition bench (run 41).
 
 6. Left to the chip
 ===================
 
-Sign-off did not cover the items below at either level (run 33). The chip
+Sign-off did not cover the items below at either level (run 41). The chip
 must do or check them.
 
 ==================  ============================================================
@@ -274,20 +274,19 @@ Item                Reason
 metal fill          The flow adds no metal fill, and sign-off did not run the
                     kit's density rules (Activ, GatPoly, Metal1 to TopMetal2)
                     at either level (``note: density was not checked``, run
-                    33). Fill over the block goes into its GDS, since
+                    41). Fill over the block goes into its GDS, since
                     the LEF obstructs the whole outline.
 extra DRC rules     Sign-off leaves the kit's extra DRC rules out of a
                     release of over 10,000 cells (``note: the kit's extra
                     rules were not run: this is a release of over 10,000
-                    cells``, run 33), and ran 590 rules at each level with
+                    cells``, run 41), and ran 590 rules at each level with
                     no marker. The 862 rules with the extra ones found no
-                    marker on the partition's release layout (run 33) or
-                    on the top's layout of run 32, which equals the
-                    release's.
+                    marker on the partition's layout (run 40) or on the
+                    top's layout of run 40, both equal to the release's.
 antenna, margin     The flow gives a diode to every gate pin above 80% of
                     its antenna limit and fails if a net ends above 90%.
-                    Its report gives 159.9 (partition) and 158.5 (top) at
-                    worst against 200 (run 33).
+                    Its report gives 155.0 (partition) and 159.9 (top) at
+                    worst against 200 (run 41).
 antenna, pins       The LEF of the block gives each signal pin its partial
                     metal area inside, the gate area behind it and the
                     diffusion area of its drivers and diodes (section 8).
@@ -305,7 +304,7 @@ AXI4-Lite hold      The outputs of the block may change as soon as the
 scan capture        Only the shift is timed (section 4).
 SRAM interiors      The kit's SRAMs were black boxes in DRC and LVS at both
                     levels. The partition was a black box in the top's run
-                    (run 33) and passed its own DRC and LVS in the same run.
+                    (run 41) and passed its own DRC and LVS in the same run.
 ==================  ============================================================
 
 7. Channel partition
@@ -314,7 +313,7 @@ SRAM interiors      The kit's SRAMs were black boxes in DRC and LVS at both
 ``pxi_channel`` is hardened once and placed four times in R0, west to east
 in channel order, with 60 um plain channels between placements. Its
 lower-left corners are at x 464.16, 1,244.16, 2,024.16 and 2,804.16 um, all
-at y 90.72 um (run 33).
+at y 90.72 um (run 41).
 
 Its 169 signal pins lie on the north edge (144) and the south edge (25).
 They are 0.30 x 1.00 um and alternate between Metal2 and Metal4 at a
@@ -335,7 +334,7 @@ the top brings to the pin is then protected from the layer at which the net
 reaches the diode inside, which the LEF gives as the layer of its
 ``ANTENNADIFFAREA``. The merged top layout was checked with the kit's
 antenna deck changed to count drawn diodes only (``make check-antenna``, run
-33, no marker), because the kit's deck counts a driver that joins a net only
+41, no marker), because the kit's deck counts a driver that joins a net only
 through a higher metal. On the layout of run 26, before the diodes moved
 inside, that check found one partition input at a cumulative ratio of 253
 against 200 (run 29).
@@ -343,8 +342,8 @@ against 200 (run 29).
 The partition ports other than the clock, the reset and the test pins are
 registered inside. The ports are timed with 6 ns outside and 4 ns inside,
 from the mean clock arrival at the partition's registers, which is
-1.881 ns slow, 1.177 ns typical and 0.777 ns fast behind the
-``sg13g2_buf_1`` at ``clk`` (run 33). Scan ports have 40% of the period.
+2.086 ns slow, 1.269 ns typical and 0.813 ns fast behind the
+``sg13g2_buf_1`` at ``clk`` (run 41). Scan ports have 40% of the period.
 
 The clock reaches each placement from the top's tree, not from a cell at
 the pin. The partition's SDC drives ``clk`` with a ``sg13g2_buf_1``, which
@@ -353,16 +352,16 @@ behind the pin, and its sign-off names that driver. Every placement must
 deliver no more than 0.57 ns (slow) and 0.25 ns (fast) there, and ``make
 check-flat`` fails one that delivers more. The table gives what the top
 delivers at those cells, and the rising arrival there from the top's
-``clk`` port, measured by flat timing on the final databases of run 33.
+``clk`` port, measured by flat timing on the final databases of run 41.
 
 =============  ==========  ==============  ==========  ==============
 Partition      Slow (ns)   Slow arrival    Fast (ns)   Fast arrival
 =============  ==========  ==============  ==========  ==============
-u_channel0     0.110       2.130 to 2.376  0.074       1.008 to 1.133
-u_channel1     0.090       2.133 to 2.380  0.059       1.013 to 1.139
-u_channel2     0.146       2.183 to 2.436  0.098       0.953 to 1.073
-u_channel3     0.182       2.039 to 2.276  0.131       0.909 to 1.023
-all four       0.182       2.039 to 2.436  0.131       0.909 to 1.139
+u_channel0     0.121       2.113 to 2.353  0.060       0.841 to 0.943
+u_channel1     0.116       2.439 to 2.714  0.058       0.947 to 1.060
+u_channel2     0.164       1.776 to 1.980  0.083       0.708 to 0.796
+u_channel3     0.166       1.917 to 2.137  0.070       0.763 to 0.858
+all four       0.166       1.776 to 2.714  0.083       0.708 to 1.060
 limit          0.57                        0.25
 =============  ==========  ==============  ==========  ==============
 
@@ -395,18 +394,17 @@ File                  Content
 ``LEVEL.sdc``         the constraints of section 1.3, by mode
 ====================  =============================================================
 
-The views of release 1.1 come from ``make release`` on a fresh clone of
-commit 55f8e82 (run 35), the top's from the changed top of section 9. The
-manifest names the run in its first lines::
+The views of release 1.2 come from ``make release`` on a fresh clone of
+commit cbb75dc (run 41). The manifest names the run in its first lines::
 
    # Generated by make handoff (scripts/handoff.sh); do not edit
-   # commit 55f8e82, run make release at commit 55f8e82, written 2026-12-26T20:02:04Z
+   # commit cbb75dc, run make release at commit cbb75dc, written 2026-12-27T05:44:40Z
 
-The partition's LEF, netlist, SDC and Liberty views have the checksums of
-release 1.0's manifest, and its GDS differs from that of release 1.0 in
-its date stamps only. Release 1.0's views came from ``make release`` on a
-fresh clone of commit cfd56fa (run 33), which gave SIGNOFF PASS at both
-levels and passed every own check.
+Each view of release 1.2 is new at both levels (section 10). Release
+1.1's views came from ``make release`` on a fresh clone of commit 55f8e82
+(run 35), the top's from the changed top of section 9, and release 1.0's
+from a fresh clone of commit cfd56fa (run 33). Each of those runs gave
+SIGNOFF PASS at every level and passed every own check.
 
 The earlier views of run 26 (commit 7a02431) are superseded, because their
 layout carries the antenna fault found in run 29.
@@ -426,14 +424,14 @@ The figures that rest on a model and not on the full layout are below.
 =============================  ===========================================================
 Figure                         Model
 =============================  ===========================================================
-top timing, run 33             The partitions enter as their abstract Liberty views.
+top timing, run 41             The partitions enter as their abstract Liberty views.
                                Paths inside a partition are timed by its own sign-off
-                               and by flat timing (run 33).
+                               and by flat timing (run 41).
 top Liberty views              Scan bits 0 to 7 and the paths through the partitions rest
                                on the partitions' abstract views.
-power, run 33                  Each partition counts with the power of its own run, and
+power, run 41                  Each partition counts with the power of its own run, and
                                the activity has no cell delays (section 5).
-IR drop, run 33                An ideal supply on the pin lines of each level (section 5).
+IR drop, run 41                An ideal supply on the pin lines of each level (section 5).
 =============================  ===========================================================
 
 No figure rests on a typical-only SRAM model. The kit gives Liberty at the
@@ -463,3 +461,38 @@ views keep the checksums of release 1.0. The views come from the release
 run of release 1.1 (run 35 of runs/). On later commits the RTL contains
 the change, and ``make handoff`` writes the views of the top built from
 it.
+
+10. Release 1.2
+===============
+
+Release 1.2 does the work of release 1.1 cycle for cycle at the ports, at
+less than half its power. The outline, the pins and their order, the port
+budgets, the resets and the scan chains are those of release 1.1. Both
+levels were built again from their RTL, with clock gates on the top's
+broadcast stages and on registers that seldom load, gated partition
+inputs, and clock trees of ``sg13g2_buf_2`` and ``sg13g2_buf_4``
+(specification, section 15, and *barinas-pxi release 1.2 power change
+record*). The clock figures of sections 2 and 7 changed with the trees,
+and those sections give release 1.2's figures. The figures that the chip
+reads are compared below with release 1.1 (run 33 and run 35) and
+release 1.2 (run 41).
+
+=========================================  ====================  ====================
+Figure                                     Release 1.1           Release 1.2
+=========================================  ====================  ====================
+workload power, typical                    55.9 mW               24.4 mW
+``clk`` mean arrival, slow, typ, fast      3.726, 2.383,         4.258, 2.597,
+                                           1.659 ns              1.677 ns
+``cfg_clk`` mean arrival, slow             3.385 ns              3.691 ns
+partition ``clk`` arrival, slow            2.039 to 2.436 ns     1.776 to 2.714 ns
+partition ``clk`` arrival, fast            0.909 to 1.139 ns     0.708 to 1.060 ns
+IR drop of both levels, VDD and VSS        0.131%, 0.152%        0.065%, 0.075%
+=========================================  ====================  ====================
+
+The block's insertion delay at the slow corner is 0.53 ns longer than in
+release 1.1, so a chip tree balanced to release 1.1 must be balanced
+again for the ``clk`` budgets of section 1.3. The converter capture
+registers are clocked through delay cells ahead of their branch buffers,
+which bring them to the mean arrival of ``clk`` at the block's other
+registers. The LEFs of both levels keep release 1.1's pins and
+obstructions and give new antenna areas. Every view of both levels is new.

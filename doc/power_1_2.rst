@@ -103,16 +103,14 @@ between L4 and L5, against the 8.4 mW needed.
 
 Every change of the budget went into one candidate, run 40 of runs/
 (specification, section 15.3). Its power in both measures is below,
-beside release 1.1. The acquisition figures come from the candidate's
-first routed top, before a later ECO round added hold delay cells on the
-routed wires (run 40); the sign-off figures from the top signed off at
-the commit of the record.
+beside release 1.1. Both measures were taken on the recorded layout of
+the candidate, which the release run rebuilt unchanged (run 41).
 
 ===============================  ============  =============  ============  =============
 Figure                           1.1 sign-off  1.1 acq.       1.2 sign-off  1.2 acq.
 ===============================  ============  =============  ============  =============
-block                            55.90 mW      49.06 mW       24.42 mW      27.02 mW
-top's own cells                  23.08 mW      23.77 mW       8.56 mW       9.77 mW
+block                            55.90 mW      49.06 mW       24.42 mW      27.08 mW
+top's own cells                  23.08 mW      23.77 mW       8.56 mW       9.84 mW
 one partition                    8.21 mW       6.07 to 6.61   3.97 mW       4.05 to 4.55
 four partitions                  32.82 mW      25.29 mW       15.86 mW      17.24 mW
 ===============================  ============  =============  ============  =============
@@ -125,10 +123,10 @@ of its units by more than 1% in the acquisition measure and is kept.
 ======  ==============================  ================  ================
 Change  Units                           Sign-off, mW      Acquisition, mW
 ======  ==============================  ================  ================
-L1      top clock tree                  13.54 to 4.02     13.56 to 4.24
+L1      top clock tree                  13.54 to 4.02     13.56 to 4.25
 L1      partition clock tree, each      2.26 to 0.94      2.53 to 1.06
 L2      broadcast stages, all six       3.00 to 0.69      2.90 to 0.96
-L3      window sequencer                1.73 to 0.34      1.84 to 0.54
+L3      window sequencer                1.73 to 0.34      1.84 to 0.55
 L3      tables                          1.03 to 0.35      1.25 to 0.59
 L3      tracker                         0.44 to 0.22      0.45 to 0.24
 L3      line control                    0.38 to 0.06      0.43 to 0.06
@@ -235,8 +233,6 @@ of the flow.
 
 The acquisition measure counts no glitch power, since its simulation has
 no delays, and its window ends at the end of the workload run rather
-than at a line start. The candidate's acquisition was measured on its
-first routed top, which lacks some hold delay cells of the recorded
-layout. The method was compared with sign-off's on the clock tree alone,
-whose power hardly depends on the data. The release run of release 1.2
-has not been made.
+than at a line start. The method was compared with sign-off's on the
+clock tree alone, whose power hardly depends on the data. Power recovery
+on paths with slack was not tried (section 5).

@@ -51,3 +51,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 39,pxi_top,small clock trees alone (slack failed: hold -0.044 slow; clocks failed: port skew 1.08 ns),,,-0.044,,,,,6194458
 40,pxi_channel,release 1.2 candidate (make signoff; SIGNOFF PASS; 3.97 mW),0.179,0.0,0.045,0,0,177583,13524,ae50639
 40,pxi_top,release 1.2 candidate (signoff without drc: 30 passed; 24.42 mW),0.007,0.0,0.060,0,,320151,14547,0a19a01
+41,pxi_channel,release 1.2 (make release; SIGNOFF PASS with --release; 3.97 mW),0.179,0.0,0.045,0,0,177583,13524,cbb75dc
+41,pxi_top,release 1.2 (make release; SIGNOFF PASS with --release; 24.42 mW),0.007,0.0,0.060,0,0,320151,14547,cbb75dc
+42,pxi_top,RSZ-0074 reproduced on the candidate's ECO input (0.15 ns hold margin; stopped in round 3 on an unchanged net),,,,,,,,0a19a01

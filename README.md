@@ -10,35 +10,33 @@ coefficient tables, and merges the four channels onto one 16-bit pixel port.
 The channel partition `pxi_channel` is hardened once and placed four times in
 the top `pxi_top`.
 
-![Top level of the release 1.2 candidate, routed (run 40): the four partitions and the three table SRAMs, supply grid left out](doc/images/pxi_top.png)
+![Top level of release 1.2, routed (run 40, equal to release run 41): the four partitions and the three table SRAMs, supply grid left out](doc/images/pxi_top.png)
 
 ## Status
 
-Release 1.2, the low-power revision, is a release candidate at commit
-0a19a01 (run 40 in `runs/`). It does the work of release 1.1 cycle for
+Release 1.2, the low-power revision, is commit cbb75dc. Its release run
+(run 41 in `runs/`) was `make release` on a fresh clone with an empty
+`build/`, and gave SIGNOFF PASS at both levels with `--release`, nothing
+pending, and every own check passed. The kit's extra DRC rules, which a
+release of this size leaves out, ran in a sign-off run of their own on
+the top's layout, which the release rebuilt unchanged, and found no
+marker (862 rules). Release 1.2 does the work of release 1.1 cycle for
 cycle at the ports, with clock trees of small buffers at both levels,
 clock gates on the top's broadcast stages and seldom-loaded registers,
 gated partition inputs and held resampler operands (`doc/plan.rst`,
 section 15, and the power change record `doc/power_1_2.rst`). Sign-off's
-workload power of the block fell from 55.90 mW (release 1.1) to
-24.42 mW against the goal of 47.5 mW. Both levels were built from their
-RTL. The partition's `make signoff` gave SIGNOFF PASS (30 checks, the
-kit's 862 DRC rules included). The top was signed off by `signoff run
-signoff/pxi_top.toml --record` with every check but `drc`, and all 30 of
-them passed (SIGNOFF PARTIAL), the power goal among them. The figures of
-both levels are recorded in `runs/signoff.csv` from commit d0cc96d on.
-The release run itself (`make release` on a clean clone) has not been
-made, and the top's DRC decks have not run on this layout.
+workload power of the block fell from 55.90 mW (release 1.1) to 24.42 mW,
+against the goal of 47.5 mW.
 
 The power of both releases by level is below, in sign-off's measure and
 in the acquisition measure of the power change record (both final
-netlists on the workload after table loading, run 36 and run 40).
+netlists on the workload after table loading, run 36 and run 41).
 
-| Level | Release 1.1, sign-off | Release 1.1, acquisition | Release 1.2 candidate, sign-off | Release 1.2 candidate, acquisition |
+| Level | Release 1.1, sign-off | Release 1.1, acquisition | Release 1.2, sign-off | Release 1.2, acquisition |
 |---|---|---|---|---|
-| block | 55.90 mW | 49.06 mW | 24.42 mW | 27.02 mW |
-| top's own cells | 23.08 mW | 23.77 mW | 8.56 mW | 9.77 mW |
-| top clock network, flip-flops, gates, SRAMs | 13.62, 8.71, 0.64, 0.10 mW | 13.30, 9.14, 1.04, 0.30 mW | 4.19, 3.63, 0.63, 0.10 mW | 4.34, 4.46, 0.67, 0.30 mW |
+| block | 55.90 mW | 49.06 mW | 24.42 mW | 27.08 mW |
+| top's own cells | 23.08 mW | 23.77 mW | 8.56 mW | 9.84 mW |
+| top clock network, flip-flops, gates, SRAMs | 13.62, 8.71, 0.64, 0.10 mW | 13.30, 9.14, 1.04, 0.30 mW | 4.19, 3.63, 0.63, 0.10 mW | 4.35, 4.51, 0.67, 0.30 mW |
 | one partition | 8.21 mW | 6.07 to 6.61 mW | 3.97 mW | 4.05 to 4.55 mW |
 | partition clock network, flip-flops, gates, SRAMs | 2.29, 2.37, 3.35, 0.19 mW | 2.51, 2.12, 1.67, 0.30 mW (`u_channel0`) | 0.97, 1.62, 1.18, 0.19 mW | 1.10, 1.84, 1.30, 0.30 mW (`u_channel0`) |
 
@@ -72,10 +70,10 @@ LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of the partition
 and of the top, with a manifest that names the run and its commit
 (`doc/integration.rst`, section 8). The views are built, not committed.
 
-The targets of the requirements are compared below with release 1.1 (run
-35) and the release 1.2 candidate (run 40).
+The targets of the requirements are compared below for release 1.1 (run
+35) and release 1.2 (run 41).
 
-| Target | Limit | Partition 1.1, run 35 | Partition 1.2, run 40 | Top 1.1, run 35 | Top 1.2, run 40 | Source |
+| Target | Limit | Partition 1.1, run 35 | Partition 1.2, run 41 | Top 1.1, run 35 | Top 1.2, run 41 | Source |
 |---|---|---|---|---|---|---|
 | setup, slow, typical, fast corners, 10 ns | slack >= 0 | +0.215, +1.614, +2.404 ns | +0.179, +1.596, +2.398 ns | +0.226, +1.564, +2.119 ns | +0.007, +1.777, +2.289 ns | signoff slack |
 | hold, slow, typical and fast corners | slack >= 0 | +0.225, +0.111, +0.040 ns | +0.213, +0.106, +0.045 ns | +0.162, +0.101, +0.048 ns | +0.062, +0.078, +0.060 ns | signoff slack |
@@ -97,7 +95,7 @@ The targets of the requirements are compared below with release 1.1 (run
 | static IR drop | 3% a rail, 1.5% each level | VDD 0.064%, VSS 0.052% | VDD 0.032%, VSS 0.024% | sum 0.131% and 0.152% | VDD 0.033%, VSS 0.051%, sum 0.065% and 0.075% | signoff ir, `scripts/ir_total.py` |
 | TopMetal2 spacing | 5 um beside wide lines | | | 6.000 um closest | 6.000 um closest | `scripts/check_tm2_spacing.py` |
 | withdrawn 1,024 x 16 macro | absent | absent | absent | absent (70 views) | absent (62 views) | `scripts/check_withdrawn_macro.py` |
-| DRC, LVS | clean | clean (590 rules), clean | clean (862 rules), clean | clean (590, and 862 on run 34's equal layout), clean | not run, clean | signoff drc, lvs |
+| DRC, LVS | clean | clean (590 rules), clean | clean (590, and 862 on run 40's equal layout), clean | clean (590, and 862 on run 34's equal layout), clean | clean (590, and 862 on run 40's equal layout), clean | signoff drc, lvs |
 | antenna, sign-off and across partition pins | clean | clean | clean | clean, no marker | clean, no marker | signoff antenna, `make check-antenna` |
 | mutants, all and control | 26 of 30, 14 of 20 | 26, 15 | 26, 15 | 30, 18 | 30, 19 | signoff mutants |
 | coverage, lines and branches | 90% | 100%, 97.2% | 100%, 97.6% | 99.8%, 97.8% | 99.9%, 98.4% | signoff coverage |
@@ -113,28 +111,26 @@ its clock tree is built of smaller cells (specification, section 15.5).
 
 ### Not checked and weaknesses
 
-- Release 1.2 has no release run yet. `make release` on a clean clone of
-  the recorded commit must reproduce the candidate's figures within the
-  record's 2%.
-- The kit's extra DRC rules have not run on the candidate's top. Its main
-  rules ran in the candidate's sign-off, and the partition's 862 rules,
-  the extra ones included, found no marker (run 40).
 - The density rules were not run by sign-off (`note: density was not
   checked`), since the flow adds no metal fill. Fill and its density rules
   are left to the chip (`doc/integration.rst`, section 6).
 - Two control mutants of the top survived release 1.0's and 1.1's bench:
   the retry of a table access through the wait state, and a window capture
-  enable stuck at 1 (`doc/verification.rst`, section 6). A mutant that
+  enable stuck at 1 (`doc/verification.rst`, section 6). Release 1.2's
+  draw left one survivor, again in the retry of a table access
+  (`rtl/top/pxi_tables.sv`, line 146, run 41). A mutant that
   holds a new clock gate's enable high only costs power and would survive
   the locked runs by design; none was drawn (section 8).
-- The acquisition power of the candidate was measured on its first routed
-  top, before the ECO's rounds added hold delay cells on the routed wires,
-  and its window ends at the end of the workload run rather than at a line
-  start. It counts no glitch power (`doc/power_1_2.rst`, section 6).
-- The ECO's rounds on routed wires repair hold to 0.15 ns, because its own
+- The acquisition window ends at the end of the workload run rather than
+  at a line start, and the measure counts no glitch power
+  (`doc/power_1_2.rst`, section 6).
+- The ECO's rounds on routed wires repair hold to 0.12 ns, because its own
   extraction gave 0.00 ns on a path between two gated broadcast stages
-  where sign-off read -0.075 ns at the slow corner. Why the two differ
-  there was not analysed.
+  where sign-off read -0.075 ns at the slow corner (run 40). Both extract
+  with the kit's rules file and the same via resistances, scale the
+  capacitance by 1.12 and 0.88 for the corners and derate by 5%, but the
+  ECO loads both corners in one session. The cause of the difference was
+  not found.
 - The converter capture groups are clocked through delay cells that the
   ECO puts ahead of their branch buffers, to bring them to the mean
   arrival of `clk` (run 40). The tree builder itself balances them against
@@ -154,16 +150,17 @@ its clock tree is built of smaller cells (specification, section 15.5).
 - Flat timing logs port paths as notes and leaves them to sign-off, whose
   reference register differs.
 - The ECO's repair rounds on the routed wires stop once nothing is left to
-  repair, because a third round once stopped on a global route that the
-  resizer could not read (`RSZ-0074`, runs/32). The candidate's ECO ended
-  after its first round, so no later round ran and the error could not
-  arise. Its cause was not found.
+  repair, because a third round stopped twice on a global route that the
+  resizer could not read (`RSZ-0074`, runs 32 and 40). Reproduced and
+  traced (run 42), the failing net and its cells were unchanged since the
+  ECO's start and its global route reached every pin, so the fault lies
+  in the resizer, whose reason was not found. The release's ECO ended
+  after its second round, and on the error the ECO makes the global
+  routes anew and repairs again.
 - OpenROAD's extraction changes the stored wires of the database (it
   drops the router's patches, and the detailed router then reads some
   stored paths as diagonal, DRT-1010), so the top's ECO routes every
   signal net again after its first repair.
-- The integration notes (`doc/integration.rst`) still give release 1.1's
-  clock figures at the partition pins and hand-off manifest.
 - A clear of `DROPPED` in the first cycle after a core reset is taken, but
   the reset has already cleared the count, so a lost clear there would not
   be seen. No run clears the count with `test_mode` high.
