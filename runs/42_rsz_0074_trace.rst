@@ -23,9 +23,9 @@ each round.
 Result
 ======
 
-Both runs, 05:45 to 06:21 and 06:25 to 07:00 UTC, stopped with the line
-above, on the same net and grid point, in the third round. The first two
-rounds made 517 and 18 cells new or resized. The trace of the net was
+The first two runs, 05:45 to 06:21 and 06:25 to 07:00 UTC, stopped with
+the line above, on the same net and grid point, in the third round. Their
+first two rounds made 517 and 18 cells new or resized. The trace of the net was
 this:
 
 * ``net572`` is driven by ``fanout573`` (``sg13g2_buf_1``, made by the
@@ -38,20 +38,29 @@ this:
   pin: Metal2 and Metal3 down from the driver's g-cell to five loads,
   Metal4 up to two, and one load in the driver's own g-cell.
 
-The route was therefore neither stale nor incomplete. The resizer failed
-to walk an unchanged route of an unchanged net, which the first two
-rounds had left alone. Why it reached one load only, and why this
-happened in the third round and not before, was not found. A likely
-trigger is that the third round was the first in which ``repair_design``
-judged the net in need of repair on the extracted wires, since the
-resizer builds a tree from the global route only for such a net; this
-was not checked. The cause therefore lies inside the resizer, not in the
-rounds' routing of changed nets.
+The guides were therefore neither stale nor incomplete. A third run
+(08:08 to 08:39 UTC, the same script without the tracing) turned on the
+resizer's debug output for ``repair_net`` at level 2 in the third round
+only. At that level the resizer prints, for each net that it examines,
+every pin with its g-cell and, as its source reads, every segment of the
+global route that it walks. It
+examined 41 nets, the eight loads' own output nets among them, and for
+none of them did it list a route segment: it read empty global routes.
+``net572`` was the first of them with a load in the driver's own g-cell
+(``_5543_/B`` at 867600, 1198800 on Metal1, as the driver). An empty
+route reaches that load only, which gives "found route to 1 pins,
+expected 8". A net whose loads all lie in other g-cells finds none, and
+the resizer then falls back to a Steiner tree without a message.
+
+In the third round the resizer thus read no global routes, although the
+router's guides, written right after the round's ``global_route
+-start_incremental``, held them. Why the two differ was not found; the
+error is in the tools, not in the rounds' routing of changed nets.
 
 Consequence
 ===========
 
 The ECO keeps its handling: on RSZ-0074 the global routes are made anew
-for every net and the repair runs again (commit 2f0b2da). The release
-(run 41, hold margin 0.12 ns) ended its rounds after the second, so the
-error could not arise there.
+for every net and the repair runs again (commit 2f0b2da), which gives the
+resizer routes to read. The release (run 41, hold margin 0.12 ns) ended
+its rounds after the second, so the error could not arise there.

@@ -125,12 +125,14 @@ its clock tree is built of smaller cells (specification, section 15.5).
   at a line start, and the measure counts no glitch power
   (`doc/power_1_2.rst`, section 6).
 - The ECO's rounds on routed wires repair hold to 0.12 ns, because its own
-  extraction gave 0.00 ns on a path between two gated broadcast stages
-  where sign-off read -0.075 ns at the slow corner (run 40). Both extract
-  with the kit's rules file and the same via resistances, scale the
-  capacitance by 1.12 and 0.88 for the corners and derate by 5%, but the
-  ECO loads both corners in one session. The cause of the difference was
-  not found.
+  view gave 0.00 ns on a path between two gated broadcast stages where
+  sign-off read -0.075 ns at the slow corner (run 40). The cause was found
+  in run 43: the antenna rounds come after the ECO's last timing view and
+  route every net that gets a diode again, a clock trunk net among them,
+  which moved the release's launch clocks by 0.107 ns and took its hold
+  from +0.119 to +0.062 ns and its setup from +0.116 to +0.007 ns
+  (sign-off). Nothing is timed or repaired after the antenna rounds; the
+  margins absorbed the change in this release.
 - The converter capture groups are clocked through delay cells that the
   ECO puts ahead of their branch buffers, to bring them to the mean
   arrival of `clk` (run 40). The tree builder itself balances them against
@@ -152,11 +154,12 @@ its clock tree is built of smaller cells (specification, section 15.5).
 - The ECO's repair rounds on the routed wires stop once nothing is left to
   repair, because a third round stopped twice on a global route that the
   resizer could not read (`RSZ-0074`, runs 32 and 40). Reproduced and
-  traced (run 42), the failing net and its cells were unchanged since the
-  ECO's start and its global route reached every pin, so the fault lies
-  in the resizer, whose reason was not found. The release's ECO ended
-  after its second round, and on the error the ECO makes the global
-  routes anew and repairs again.
+  traced (run 42), the failing net and its cells were unchanged and the
+  router's guides reached every pin, but the resizer read empty global
+  routes for every net that it examined in that round, and failed on the
+  first one with a load in its driver's own g-cell. Why it read no routes
+  was not found. The release's ECO ended after its second round, and on
+  the error the ECO makes the global routes anew and repairs again.
 - OpenROAD's extraction changes the stored wires of the database (it
   drops the router's patches, and the detailed router then reads some
   stored paths as diagonal, DRT-1010), so the top's ECO routes every
