@@ -103,11 +103,19 @@ clocks are listed below.
 Clock           Source                                  ``func``  ``shift``
 ==============  ======================================  ========  ======================
 ``clk``         port, north edge, centre                10 ns     40 ns (25 MHz)
-``cfg_clk``     clock gate on ``clk``, divide by two    20 ns     not created, the gate
-                                                                  is held open
+``cfg_clk``     clock gate on ``clk``, every second     20 ns     not created, the gate
+                pulse of ``clk``                                  is held open
 ``s_axi_aclk``  ``cfg_clk`` on a west-edge output       20 ns     ``clk``, no data timed
                                                                   against it
 ==============  ======================================  ========  ======================
+
+``cfg_clk`` and ``s_axi_aclk`` are high during the high phase of ``clk`` in
+every second cycle, which is 5 ns of 20 at a 50% duty cycle of ``clk``, and
+they rise on the ``clk`` edges that the core reset sets. Their high time
+follows the duty cycle of the chip's ``clk``. The SDC generates ``cfg_clk``
+from ``clk`` with edges 1, 2 and 5. Falling-edge logic and pulse widths at
+the AXI4-Lite master must be timed against this waveform, not against a
+10 ns high phase.
 
 The AXI4-Lite master must be clocked from ``s_axi_aclk`` and from no other
 50 MHz clock. The phase of the divider is set by the core reset of the
@@ -147,12 +155,15 @@ here.
 =========
 
 Both resets are active low and asynchronous at the pins. In ``func`` each
-passes a two-flop synchronizer on the free-running ``clk`` and then drives
-the asynchronous resets of its domain, so it is asserted and released on a
-``clk`` edge. ``clk`` must therefore run while a reset is asserted. In test
-mode both synchronizers are bypassed and the pins reach the flops directly
-(section 4). The minimum lengths and the effect of each reset alone are
-given in the specification, section 2.2, and are summarized below.
+passes a two-flop synchronizer on the free-running ``clk``, so it is
+asserted and released on a ``clk`` edge. The core reset then drives the
+asynchronous resets of its domain, and the configuration reset reaches its
+domain through the hold register, on the third ``clk`` edge after
+``s_axi_aresetn`` falls. ``clk`` must therefore run while a reset is
+asserted. In test mode both synchronizers are bypassed and the pins reach
+the flops directly (section 4). The minimum lengths and the effect of each
+reset alone are given in the specification, section 2.2, and are summarized
+below.
 
 =================  ============================  ===============================================
 Reset              Minimum length                Effect alone

@@ -25,7 +25,8 @@ Port                           Dir    Width    Function
 ``pix_sof``                    out    1        first word of a frame
 ``pix_eol``                    out    1        last word of a line
 ``pix_ready``                  in     1        receiver ready
-``s_axi_aclk``                 out    1        forwarded configuration clock, 50 MHz
+``s_axi_aclk``                 out    1        forwarded configuration clock, 50 MHz,
+                                                high 5 ns of 20 (below)
 ``s_axi_awaddr``               in     16       write address
 ``s_axi_awvalid``              in     1
 ``s_axi_awready``              out    1
@@ -48,6 +49,11 @@ Port                           Dir    Width    Function
 ``scan_in``                    in     12       scan chain inputs
 ``scan_out``                   out    12       scan chain outputs
 =============================  =====  =======  ===========================================
+
+``s_axi_aclk`` is high during the high phase of ``clk`` in every second
+cycle, which is 5 ns of 20 at a 50% duty cycle of ``clk``, and it rises on
+the ``clk`` edges that the core reset sets (*barinas-pxi resampling pixel
+integrator specification*, section 2.1).
 
 The converter ports exist for c = 0 to 3. A pair is taken every cycle with
 no stall. A pair with ``adc<c>_valid`` low contributes 0 to its window and
@@ -126,23 +132,31 @@ A window or pixel count of 0 is taken as 1, and one above 1,024 as 1,024. A
 frame length of 0 is taken as 1. These registers read back as written, and
 the limits apply where the values are used.
 
+A write to any register takes effect on the ``clk`` edge that ends the
+``cfg_clk`` cycle in which the slave takes the write, which is the edge at
+which it raises ``s_axi_bvalid``. The core copies ``WINDOW_COUNT``,
+``PIXEL_COUNT``, ``FRAME_LENGTH`` and the offsets at line starts, and
+``PHASE_DELAY`` and the inversion bit at sync edges. Each copy takes the
+value held before its edge (*barinas-pxi resampling pixel integrator
+specification*, section 8.2).
+
 ``PERIOD`` and ``DROPPED`` are cleared by the core reset, and every
-read-write register by the configuration reset. ``DROPPED`` counts up to
+read-write register by the configuration reset. ``PERIOD`` at the counter
+limit is given in the specification, section 3.1. ``DROPPED`` counts up to
 0xFFFF and stays there until it is cleared by the core reset or by a write.
 A write to ``DROPPED`` is accepted whether or not the idle bit is set, is
 answered with OKAY, and clears the count while acquisition goes on. The
-clear takes effect on the ``clk`` edge that ends the ``cfg_clk`` cycle in
-which the slave takes the write, which is the edge at which it raises
-``s_axi_bvalid``. A drop counted on an earlier edge is cleared, and one
-counted on that edge or later is counted after the clear. A line start
-whose first pair is taken at edge T and which is dropped is counted on edge
-T - 1, and a start that the sync edge E cancels is counted on edge E + 2
-(*barinas-pxi resampling pixel integrator specification*, sections 3.2 and
-8.3). The idle bit reads 1 while
-the enable bit is clear and the core has stopped, and 0 while the enable bit
-is set, so ``STATUS`` reads 0x00000001 after both resets.
+clear takes effect on the write's edge. A drop counted on an earlier edge is
+cleared, and one counted on that edge or later is counted after the clear. A
+line start whose first pair is taken at edge T and which is dropped is
+counted on edge T - 1, and a start that the sync edge E cancels is counted
+on edge E + 2 (*barinas-pxi resampling pixel integrator specification*,
+sections 3.2 and 8.3). The idle bit reads 1 while the enable bit is clear
+and the core has stopped, and 0 while the enable bit is set, so ``STATUS``
+reads 0x00000001 after both resets.
 
-The tables are mapped as below. Each entry is one 32-bit word.
+The tables are mapped as below. Each entry is one 32-bit word, and all its
+bits read back as written.
 
 =================  ============  ==========================================================
 Range              Table         Entry
@@ -164,10 +178,14 @@ Registers and tables honour ``s_axi_wstrb`` byte by byte.
 4.1 AXI4-Lite slave
 -------------------
 
-The slave handles one transfer at a time. A write needs its address and its
-data, which may arrive in either order or together, and it takes both before
-it answers. While a write or read response waits for its ready, no new
-transfer is taken.
+The slave handles one transfer at a time. It is idle when it holds no
+transfer and no response. At an ``s_axi_aclk`` edge at which it is idle, it
+takes a write if ``s_axi_awvalid`` or ``s_axi_wvalid`` is high, and
+otherwise a read if ``s_axi_arvalid`` is high. It takes a read by raising
+``s_axi_arready``, and a write by raising ``s_axi_awready`` and
+``s_axi_wready``. A write needs its address and its data, which may arrive
+in either order or together, and it takes both before it answers. While a
+write or read response waits for its ready, no new transfer is taken.
 
 4.2 Requests that meet
 ----------------------
@@ -178,8 +196,10 @@ outcomes, are below.
 =====================================================  =====================================================
 Case                                                   Outcome
 =====================================================  =====================================================
-write and read pending in the same cycle, any address  the write is done first, so a read of the same
+write and read both pending while idle, any address    the write is done first, so a read of the same
                                                        address returns the written value
+write that arrives after the slave took a read         the read is done first and returns the value from
+                                                       before the write
 table access while the idle bit is clear               SLVERR, nothing changes, read data 0
 table access while idle                                OKAY, the sequencers do not use the tables then
 line register written while a line runs                used from the next taken line start

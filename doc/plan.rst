@@ -68,35 +68,49 @@ coefficient memory             RM_IHPSG13_1P_64x64_c2_bm_bist    1      784.48 x
 2.1 Clocks
 ----------
 
-The clocks are listed below. ``cfg_clk`` is the output of a clock gate on
-``clk`` whose enable toggles every cycle, so both clocks share one root and
-are timed together. The same gate output is forwarded on the port
-``s_axi_aclk``, which clocks the AXI4-Lite master. The master therefore always
-sees the phase that the block uses.
+The clocks are listed below. ``cfg_clk`` is the output of a latch-based
+clock gate on ``clk`` whose enable toggles every cycle, so both clocks share
+one root and are timed together. The same gate output is forwarded on the
+port ``s_axi_aclk``, which clocks the AXI4-Lite master. The master therefore
+always sees the phase that the block uses.
 
-==============  ==================================  ============  ===================
-Clock           Source                              ``func``      ``shift``
-==============  ==================================  ============  ===================
-``clk``         port, north edge                    10 ns         40 ns
-``cfg_clk``     clock gate on ``clk``, divide by 2  20 ns         equal to ``clk``
-``s_axi_aclk``  ``cfg_clk`` on the output port      20 ns         not timed
-==============  ==================================  ============  ===================
+==============  ===========================================  ============  ===================
+Clock           Source                                       ``func``      ``shift``
+==============  ===========================================  ============  ===================
+``clk``         port, north edge                             10 ns         40 ns
+``cfg_clk``     clock gate on ``clk``, every second pulse    20 ns         equal to ``clk``
+``s_axi_aclk``  ``cfg_clk`` on the output port               20 ns         not timed
+==============  ===========================================  ============  ===================
+
+The gate passes every second high phase of ``clk``, so ``cfg_clk`` and
+``s_axi_aclk`` lack the 50% duty cycle of a clock divided by two. Each is
+high during the high phase of ``clk`` in every second cycle, which is 5 ns
+of 20 at a 50% duty cycle of ``clk``, and its high time follows the duty
+cycle of ``clk``. Its rising edges are the ``clk`` edges that the core reset
+sets, as below. The SDC describes this waveform as a clock generated from
+``clk`` with edges 1, 2 and 5.
 
 The divider flip-flop is reset by the core reset alone. While ``rst_n`` is
 asserted the gate is closed and ``s_axi_aclk`` is held low. The first rising
 edge of ``cfg_clk`` after the core reset ends comes on the second rising edge
-of ``clk`` after the synchronized reset is released. In test mode the gate's
-test enable holds it open, so ``cfg_clk`` equals ``clk``.
+of ``clk`` after the synchronized reset is released, and every second
+``clk`` edge after it is a rising edge of ``cfg_clk``. In test mode the
+gate's test enable holds it open, so ``cfg_clk`` equals ``clk``.
 
 2.2 Resets
 ----------
 
 There are two reset inputs, both active low and asynchronous at the pins.
-Each is synchronized by two flip-flops on the free-running ``clk`` and then
-drives the asynchronous reset pins of its domain, so it is asserted and
-released on a ``clk`` edge. A reset of one domain therefore never changes the
-other domain's inputs off a clock edge. In test mode (``test_mode`` = 1) both
-synchronizers are bypassed, so the reset pins reach every flip-flop directly.
+Each is synchronized by two flip-flops on the free-running ``clk``, so it is
+asserted and released on a ``clk`` edge. The synchronized core reset drives
+the asynchronous reset pins of the core domain, which is therefore reset on
+the second ``clk`` edge after ``rst_n`` falls. The synchronized
+configuration reset clears the hold register described below, and that
+register drives the configuration domain. The configuration reset therefore
+reaches its domain on the third ``clk`` edge after ``s_axi_aresetn`` falls.
+A reset of one domain never changes the other domain's inputs off a clock
+edge. In test mode (``test_mode`` = 1) both synchronizers and the hold
+register are bypassed, so the reset pins reach every flip-flop directly.
 
 The resets, their minimum lengths and their effects are given below.
 
@@ -109,8 +123,9 @@ both together       4 cycles of ``clk``           both domains, as below
 ==================  ============================  =============================================
 
 The configuration reset is held for 4 cycles of ``cfg_clk`` after the
-synchronized ``s_axi_aresetn`` is released. The hold counter runs on
-``clk``, counts only on ``cfg_clk`` edges and is not cleared by ``rst_n``. A
+synchronized ``s_axi_aresetn`` is released. The hold register is a counter
+that runs on ``clk``, counts only on ``cfg_clk`` edges and is not cleared by
+``rst_n``. A
 configuration reset that falls wholly inside a core reset is therefore still
 applied, and it ends 4 ``cfg_clk`` cycles after ``cfg_clk`` restarts. While
 the configuration reset is asserted the slave drives every ready and valid
@@ -168,17 +183,20 @@ Cycle numbers below count rising edges of ``clk``. ``line_sync`` and
 E when the first synchronizer stage takes a 1 from ``line_sync`` at edge E
 and took a 0 at edge E - 1. The scan period P is the number of cycles from
 one sync edge to the next. The period counter has 24 bits and stops at
-2^24 - 1. The period register reports 2P, the period in samples.
+2^24 - 1. The period register reports 2P, the period in samples. A period
+of 2^24 - 1 cycles or more is reported as 0x1FFFFFE, with the period-valid
+bit clear.
 
 3.2 Line starts
 ---------------
 
-At each sync edge E the tracker copies the phase delay and the direction
-inversion from the configuration registers. If a valid period is known at
-that edge, it schedules two line starts. A period is valid when it was
-measured between two sync edges that both came after the last core reset and
-is below 2^24 - 1 cycles. So the first sync edge after a core reset only
-starts the measurement, and lines start from the second one on.
+The tracker sees each sync edge E at edge E + 2, after the second
+synchronizer stage. At that edge it copies the phase delay and the direction
+inversion from the configuration registers, and if a valid period is known,
+it schedules two line starts. A period is valid when it was measured
+between two sync edges that both came after the last core reset and is below
+2^24 - 1 cycles. So the first sync edge after a core reset only starts the
+measurement, and lines start from the second one on.
 
 The two starts of a period are given below, with Q the copied phase delay in
 cycles and P the period that ended at edge E. A line start at cycle T means
@@ -421,6 +439,11 @@ Channel 3's word leaves the FIFO no earlier than r + 21, and the credit is
 seen at r + 22. A pixel is issued every 4 cycles, so 6 credits keep the port
 busy, and 8 leave margin for the two-stage skid at the port.
 
+At the port, with ``pix_ready`` high and no word waiting ahead of them, the
+four words of pixel j are taken at edges r + 19 to r + 22, channel 0 first.
+Channel 3's word of a line's last pixel, the line's last word, is therefore
+taken 19 edges after that pixel's fourth read left the readout sequencer.
+
 8. Engine control
 =================
 
@@ -443,8 +466,27 @@ changes nothing.
 
 The window count, pixel count, frame length and the four channel offsets are
 copied into the core domain at each taken line start, and the phase delay
-and direction inversion at each sync edge (section 3.2). A register write
-never changes a line in progress.
+and direction inversion at each sync edge, so a register write never changes
+a line in progress. A write takes effect on the ``clk`` edge at which the
+slave raises ``s_axi_bvalid`` (*barinas-pxi interface and registers*,
+section 3). Each copy takes the value that the register held before the
+copy's edge, so a write that takes effect at edge W reaches a copy made at
+edge C when W < C. The copy edges are below, for a line start at T and a
+sync edge E.
+
+=============================================  ==============================
+Register                                       Copied at edge
+=============================================  ==============================
+``WINDOW_COUNT``, ``PIXEL_COUNT``              T - 1
+``FRAME_LENGTH``                               T - 1, or E + 2 for a start
+                                               that E cancels
+``OFFSET0`` to ``OFFSET3``                     T
+``PHASE_DELAY``, ``CTRL`` bit 1 (inversion)    E + 2
+=============================================  ==============================
+
+Edge T - 1 is the edge at which the line control takes or drops the start,
+and at which the start is counted in the frame counter (section 8.4). Edge
+E + 2 is the edge at which the tracker sees the sync edge (section 3.2).
 
 8.3 Line drop
 -------------
@@ -453,10 +495,12 @@ A taken start at edge T is dropped whole, and counted in the dropped-line
 register, when the last window of the previous line ends in a pair taken at
 edge T or later, or when neither half of the line buffer is free. A half is
 free once the readout sequencer has issued the last read of the line that it
-held. Neither half is free only when the line before
-the previous one is still being read, which happens only after the pixel port
-has been stalled. A dropped line delivers nothing, and the line in progress
-completes normally.
+held. For a start at T, the half is free when the fourth read of that line's
+last pixel left the readout sequencer at edge T - 1 or earlier. Neither half
+is free only when the line before the previous one is still being read,
+which happens after the pixel port has been stalled, or when lines start
+faster than they are read out. A dropped line delivers nothing, and the line
+in progress completes normally.
 
 8.4 Frames and markers
 ----------------------

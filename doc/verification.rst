@@ -543,17 +543,17 @@ copy in its own configuration, and sign-off's ``faults`` check
 (``build/signoff_runs/eco_function``, 17:16 UTC on 26 December) caught all
 seven, with these first failing lines.
 
-===============================  ==================================================
-Fault                            First failing read of 0x0020
-===============================  ==================================================
-no clear                         data 3, expected 0 (edge 4319)
-clear one ``clk`` edge early     data 1, expected 0 (edge 5819)
-clear one ``cfg_clk`` cycle late data 0, expected 1 (edge 5017)
-clear overwrites the drop        data 0, expected 1 (edge 5017)
-strobes 3 and 2 do not clear     data 2, expected 1 (edge 7565)
-a write with no strobe clears    data 1, expected 2 (edge 13173)
-saturation kept over a clear     data 0xFFFF, expected 0x60 (edge 89623)
-===============================  ==================================================
+==================================  ==================================================
+Fault                               First failing read of 0x0020
+==================================  ==================================================
+no clear                            data 3, expected 0 (edge 4319)
+clear one ``clk`` edge early        data 1, expected 0 (edge 5819)
+clear one ``cfg_clk`` cycle late    data 0, expected 1 (edge 5017)
+clear overwrites the drop           data 0, expected 1 (edge 5017)
+strobes 3 and 2 do not clear        data 2, expected 1 (edge 7565)
+a write with no strobe clears       data 1, expected 2 (edge 13173)
+saturation kept over a clear        data 0xFFFF, expected 0x60 (edge 89623)
+==================================  ==================================================
 
 The early clear is not caught by the run ``clear``, since its dropped
 starts lie one edge from the cancelled ones. The bench's own guards were
@@ -620,25 +620,18 @@ enable low or drops one of its load conditions. In the runs made while the
 RTL was written, every fault made its named run fail, and the first failing
 line of each was an assertion of its own group.
 
-=========================================  =============  ===========================
-Fault group                                Named run      First failing line
-=========================================  =============  ===========================
-broadcast coefficient word, window fields  workload       ``pxi_broadcast.sv``
-and offsets (3)
-window sequencer cache, queue, stream,     workload,      ``pxi_window_sequencer.sv``
-stepping, output, offsets, offset edge (7) bounds, resets
-tables addresses, captures and response    workload, axi  ``pxi_tables.sv``
-(6)
-tracker period, first and second start     workload       ``pxi_tracker.sv``
-counts (3)
-line control begin, half record, frame     workload,      ``pxi_line_control.sv``
-counter, ``DROPPED`` (4)                   control,
-                                           clear_cancel
-readout sequencer line and pixel (2)       workload       ``pxi_readout_sequencer.sv``
-partition coefficient word and window      traffic        ``pxi_channel.sv``
-inputs (3)
-resampler operand (1)                      traffic        ``pxi_resampler.sv``
-=========================================  =============  ===========================
+=================================================================================  ===============================  ============================
+Fault group                                                                        Named run                        First failing line
+=================================================================================  ===============================  ============================
+broadcast coefficient word, window fields and offsets (3)                          workload                         ``pxi_broadcast.sv``
+window sequencer cache, queue, stream, stepping, output, offsets, offset edge (7)  workload, bounds, resets         ``pxi_window_sequencer.sv``
+tables addresses, captures and response (6)                                        workload, axi                    ``pxi_tables.sv``
+tracker period, first and second start counts (3)                                  workload                         ``pxi_tracker.sv``
+line control begin, half record, frame counter, ``DROPPED`` (4)                    workload, control, clear_cancel  ``pxi_line_control.sv``
+readout sequencer line and pixel (2)                                               workload                         ``pxi_readout_sequencer.sv``
+partition coefficient word and window inputs (3)                                   traffic                          ``pxi_channel.sv``
+resampler operand (1)                                                              traffic                          ``pxi_resampler.sv``
+=================================================================================  ===============================  ============================
 
 With the assertions compiled out, the bench's own word checks still failed
 on each partition fault in both partition runs and in the top's workload
