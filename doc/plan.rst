@@ -90,12 +90,15 @@ cycle of ``clk``. Its rising edges are the ``clk`` edges that the core reset
 sets, as below. The SDC describes this waveform as a clock generated from
 ``clk`` with edges 1, 2 and 5.
 
-The divider flip-flop is reset by the core reset alone. While ``rst_n`` is
-asserted the gate is closed and ``s_axi_aclk`` is held low. The first rising
-edge of ``cfg_clk`` after the core reset ends comes on the second rising edge
-of ``clk`` after the synchronized reset is released, and every second
-``clk`` edge after it is a rising edge of ``cfg_clk``. In test mode the
-gate's test enable holds it open, so ``cfg_clk`` equals ``clk``.
+The divider flip-flop is reset by the core reset alone, which closes the
+gate. The core reset is asserted on the second ``clk`` edge after ``rst_n``
+falls (section 2.2), and when that edge is a rising edge of ``cfg_clk``,
+``s_axi_aclk`` still rises on it. From the next edge on, ``s_axi_aclk`` is
+held low until the reset ends. The first rising edge of ``cfg_clk`` after the
+core reset ends comes on the second rising edge of ``clk`` after the
+synchronized reset is released, and every second ``clk`` edge after it is a
+rising edge of ``cfg_clk``. In test mode the gate's test enable holds it
+open, so ``cfg_clk`` equals ``clk``.
 
 2.2 Resets
 ----------
@@ -506,11 +509,13 @@ in progress completes normally.
 ----------------------
 
 The frame counter counts every taken start, dropped lines included, from 0 to
-F - 1, where F is the frame length copied at the start (0 is taken as 1). A
-start with count 0 opens a frame. The first line delivered after a frame
-opens carries ``pix_sof`` on its first word, so a frame with dropped lines is
-short and later frames keep their place. ``pix_eol`` marks the last word of
-every delivered line.
+F - 1, where F is the frame length copied at the start (0 is taken as 1). The
+copy at a start therefore decides whether that start is the last of its
+frame, and so whether the next start opens a frame. A start with count 0
+opens a frame. The first line delivered after a frame opens carries
+``pix_sof`` on its first word, so a frame with dropped lines is short and
+later frames keep their place. ``pix_eol`` marks the last word of every
+delivered line.
 
 8.5 Output order
 ----------------

@@ -12,11 +12,13 @@ CHECK_TOP_NAME        ?= pxi_top
 CHECK_RTL_ROOT        ?= .
 
 .PHONY: own-checks check-scan check-reset check-flat check-outline check-ir check-antenna
+.PHONY: check-interface check-interface-long
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) \
-	  check-scan check-reset check-flat check-outline check-ir check-antenna
+	  check-scan check-reset check-flat check-outline check-ir check-antenna \
+	  check-interface check-interface-long
 
 # Scan shift through every chain of each level
 check-scan:
@@ -29,6 +31,14 @@ check-scan:
 check-reset:
 	python3 scripts/reset_xcheck.py --netlist $(CHECK_TOP_RESULTS)/6_final.v \
 	  --partition $(CHECK_CHANNEL_RESULTS)/6_final.v --rtl-root $(CHECK_RTL_ROOT) --work $(CHECK_WORK)/reset
+
+# Documented port edges on the RTL, on Icarus
+check-interface:
+	python3 scripts/interface_check.py --rtl-root $(CHECK_RTL_ROOT) --work $(CHECK_WORK)/interface
+
+# Period at the counter limit, 16.8 million cycles a run, on Verilator
+check-interface-long:
+	python3 scripts/interface_check.py --long --rtl-root $(CHECK_RTL_ROOT) --work $(CHECK_WORK)/interface_long
 
 # Flat timing of both levels in each mode and corner
 check-flat:

@@ -62,6 +62,7 @@ step top_early make --no-print-directory ci-top
 step read_latency scripts/read_latency.sh
 step withdrawn_macro "${PYTHON_EXE:-python3}" scripts/check_withdrawn_macro.py \
   build/ci_channel/results build/ci_top/results
+step interface python3 scripts/interface_check.py --jobs 2 --work "$OUT/interface"
 
 wait "$top_job"
 cp "$OUT/top_function.run" "$OUT/top_function.log"
