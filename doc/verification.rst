@@ -402,10 +402,11 @@ assertions.
 6. Not covered
 ==============
 
-The following cases are not exercised by any run.
+The following cases are not exercised by any run of the locked benches.
 
 * A period at the counter limit of 2^24 - 1 cycles, which would take 16.8
-  million cycles of simulation.
+  million cycles of simulation. The port-edge runs of section 9 check it on
+  Verilator, outside the locked benches.
 * A period of 524,288 cycles or more, the shortest that sets bit 18 of the
   half period used for the second start. It would take over 0.8 million
   cycles, about seven times the tracker run.
@@ -654,3 +655,115 @@ was drawn in either level. Such a mutant only costs power, since the gated
 register then loads in every cycle as in release 1.1, and it would survive
 the locked runs by design. Coverage was 99.86% of lines and 98.25% of
 branches at the top, and 100% and 97.6% in the partition.
+
+9. Port edges
+=============
+
+The locked benches compare whole lines and register reads with the model,
+but several outcomes at the ports depend on a single edge that they do not
+aim at. A directed bench of the project's own, ``tb/own/pxi_interface_tb.sv``,
+tests these edges on the RTL of ``pxi_top``. It was written from the
+statements of the specification and the interface document, not from the
+RTL, and ``scripts/interface_check.py`` builds and runs it. Each run starts
+from its own reset and prints one result line for its statement. A run
+fails on a miss, a missing result or end line, a line that the script
+cannot read, an exit status other than 0 or a time-out.
+
+9.1 Runs
+--------
+
+The runs and what each checks are below. The first seven run on Icarus in
+CI (``make check-interface``). The three period runs take 16.8 million
+cycles each, so they run on Verilator in the own checks of ``make signoff``
+(``make check-interface-long``).
+
+============  =============================================================  ==================================
+Run           Checks                                                         Document, section
+============  =============================================================  ==================================
+clock         ``s_axi_aclk`` high 5 ns of 20, first rise on the fourth       specification, 2.1
+              ``clk`` edge after ``rst_n`` rises, no rise in a core reset
+config_reset  slave outputs held through two ``clk`` edges after             specification, 2.2; interface, 4.3
+              ``s_axi_aresetn`` falls and low after the third, ready low
+              through the hold, a transfer in the first cycle after it
+order         a write and a read pending while idle, and a write behind a    interface, 4.1 and 4.2
+              read already taken, on a register, a window entry and a
+              coefficient word
+tables        every entry of the three tables read back in full, and every   interface, 3
+              pattern of byte strobes on three entries of each
+copies        writes aimed at W = C - 2 to C + 1 around each copy edge C of  specification, 8.2 and 8.4
+              ``PIXEL_COUNT``, ``WINDOW_COUNT``, the offsets,
+              ``PHASE_DELAY`` and the inversion bit, and ``FRAME_LENGTH``
+              against writes far before and far after
+half_free     a start swept by one cycle across the end of the readout of    specification, 7.4 and 8.3
+              the line that holds its half
+drops         lines started faster than they are read out, with              specification, 8.3
+              ``pix_ready`` always high
+period_valid  a period of 2^24 - 2 cycles, then one of 1,000                 specification, 3.1
+period_limit  a period of 2^24 - 1 cycles, then one of 1,000                 specification, 3.1
+period_over   a period of 2^24 + 4,098 cycles, then one of 1,000             specification, 3.1
+============  =============================================================  ==================================
+
+Windows of two samples with a reciprocal of 4,096 and a single tap of
+16,384 make each pixel word the pair's sum less twice the offset. Channels
+0 and 1 carry the number of the edge at which their pair was captured, so
+each delivered line shows its start edge and direction.
+
+9.2 Results
+-----------
+
+Every run passed on the RTL of commit 2bbd7a6 (run 44). The figures are
+below.
+
+============  ===================================================================
+Run           Result
+============  ===================================================================
+clock         first rise 4 edges after ``rst_n`` rose in 5 restarts, 335 rises 2
+              edges apart and 5 ns high, 2 of 4 core resets with a rise on
+              their asserting edge
+config_reset  6 falls, outputs held through 2 edges and low after the third,
+              first ready 11 edges after the release
+order         15 cases, the write first unless the read was taken earlier
+tables        2,176 words and 48 strobe writes, 0 wrong
+copies        26 cases, new value at W = C - 1 and old at W = C for every copy
+half_free     start taken for L - T = 16 to 18, dropped for L - T = 19 to 21
+drops         period of 3,000 cycles, 12 starts, 6 lines whole, ``DROPPED`` 6
+period_valid  reads 0x1FFFFFC with the period-valid bit set
+period_limit  reads 0x1FFFFFE with the bit clear
+period_over   reads 0x1FFFFFE with the bit clear
+============  ===================================================================
+
+Each check was seen to fail on a copy of the RTL with one change that
+moves a documented edge. The copies were made under ``build/`` and are not
+kept.
+
+======================================================  =============================================
+Change                                                  Runs that failed
+======================================================  =============================================
+configuration reset asserted without the hold register  config_reset
+hold of 3 ``cfg_clk`` cycles                            config_reset
+read taken before a write in the idle state             order
+window table bits 15 to 7 not stored                    tables, order
+half record loaded at T instead of T - 1                copies, drops, half_free (RTL assertion only)
+offset copy at T + 1                                    copies, half_free, drops
+inversion read at E + 10 instead of copied at E + 2     copies
+half-free decision one edge late                        half_free
+drops for want of a free half not counted               half_free, drops
+divider reset to 1                                      clock
+period valid only below 2^24 - 2 cycles                 period_valid
+======================================================  =============================================
+
+9.3 Not covered
+---------------
+
+* The half-free boundary is checked with one line shape only (4 windows,
+  1,024 output pixels, phase delay 6) and with ``pix_ready`` always high.
+* The copy-edge writes aim at the first line of a period. The second line
+  of each period is checked with the new value only.
+* Nothing runs with ``test_mode`` high.
+* The RTL's own assertions on gated captures compare unknown values as a
+  failure, so reading a table row of which some words were never written
+  stops an Icarus run of the RTL. The bench writes every coefficient row
+  and the window rows around those that it uses before it reads them. No
+  port-level fault was seen.
+* The bench needs Icarus 13. The older Icarus 12 in ``/usr/bin`` does not
+  build it.

@@ -28,6 +28,18 @@ section 15, and the power change record `doc/power_1_2.rst`). Sign-off's
 workload power of the block fell from 55.90 mW (release 1.1) to 24.42 mW,
 against the goal of 47.5 mW.
 
+After release 1.2 the specification and the interface document were
+completed with the edges at which outcomes at the ports are decided, where
+they had been silent or loose: the forwarded clock's 5 ns high phase, the
+configuration reset's assertion edge, the order of a write and a read,
+table read-back, `PERIOD` at the counter limit, the copy edge of each line
+register, when a line-buffer half becomes free, and drops without
+back-pressure. The design is unchanged. A directed bench of the project's
+own tests these edges at the ports of the RTL (`make check-interface` in
+CI, and `make check-interface-long` for the period at the counter limit),
+and every run passed at commit 2bbd7a6 (run 44, `doc/verification.rst`,
+section 9). It was not part of release 1.2's release run.
+
 The power of both releases by level is below, in sign-off's measure and
 in the acquisition measure of the power change record (both final
 netlists on the workload after table loading, run 36 and run 41).
@@ -100,6 +112,7 @@ The targets of the requirements are compared below for release 1.1 (run
 | mutants, all and control | 26 of 30, 14 of 20 | 26, 15 | 26, 15 | 30, 18 | 30, 19 | signoff mutants |
 | coverage, lines and branches | 90% | 100%, 97.2% | 100%, 97.6% | 99.8%, 97.8% | 99.9%, 98.4% | signoff coverage |
 | scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 2 x 432 flops | 718, 718, 718, 717 flops | 718, 718, 718, 717 flops | `scripts/scan_shift.py` |
+| documented port edges | each as specified | | | | 10 of 10 runs on the RTL (run 44) | `make check-interface`, `check-interface-long` |
 | four-state reset run | no unknown control output | | | pass | pass on RTL and final netlist | `scripts/reset_xcheck.py` |
 | cells at synthesis (placed) | corrected to 11,586 (13,599) and 8,375 (15,605) | 11,586 (13,723) | 11,813 (13,524) | 8,502 (15,049) | 7,624 (14,547) | signoff size, placement |
 
@@ -170,6 +183,11 @@ its clock tree is built of smaller cells (specification, section 15.5).
 - The low-power revision and its review were not checked by anyone who had
   no part in them, apart from the two readings of the plan recorded in
   `doc/design_review.rst`, section 2.
+- The port-edge bench checks the half-free edge with one line shape and
+  with `pix_ready` always high, and the copy edges on the first line of a
+  period (`doc/verification.rst`, section 9.3). The RTL's own assertions
+  on gated captures stop an Icarus run that reads a table row of which
+  some words were never written, because they compare unknown values.
 - The top bench's test for a missing case parameter (`$isunknown`) cannot
   fire under Verilator, which turns `'x` into random bits, so a missing
   case folder is caught only by the bench's setup watchdog after 200,000
@@ -194,7 +212,7 @@ The documents and records are listed below.
 |---|---|
 | doc/plan.rst | specification: arithmetic, pipelines, clocks, resets, floorplan, budgets |
 | doc/interface.rst | ports, registers and the outcome of requests that meet |
-| doc/verification.rst | testbench, runs, coverage, mutants |
+| doc/verification.rst | testbench, runs, coverage, mutants, port-edge checks |
 | doc/design_review.rst | faults found in the plan, in the release 1.1 change and in the low-power revision, their fixes and covering tests |
 | doc/change_1_1.rst | release 1.1 change record: request, gates, cells and nets of the ECO, timing before and after |
 | doc/power_1_2.rst | release 1.2 power change record: budget, changes, savings in both measures |
@@ -217,11 +235,11 @@ The main make targets are listed below.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants of both levels, the partition through placement with its checks, early sign-off of both levels, read latency, withdrawn macro |
+| `make ci` | the test command: benches, coverage and mutants of both levels, the partition through placement with its checks, early sign-off of both levels, read latency, withdrawn macro, documented port edges |
 | `make channel-final` | partition from RTL to GDS |
 | `make channel-abstract` | partition LEF and Liberty (slow, typical, fast) |
 | `make top-final` | top from RTL to GDS, with the partition's abstract, ending with the ECO stage on extracted parasitics (`flow/pxi_top/eco.tcl`) |
-| `make own-checks` | scan shift, four-state reset run, flat timing with the clock at each partition, outlines, IR sum, antenna rules on the merged top layout with drawn diodes only (`make check-antenna`) |
+| `make own-checks` | scan shift, four-state reset run, flat timing with the clock at each partition, outlines, IR sum, antenna rules on the merged top layout with drawn diodes only (`make check-antenna`), documented port edges (`make check-interface`, and `make check-interface-long` on Verilator, about 4 minutes) |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of both levels into `build/handoff/`, with a manifest of sizes and checksums |
 | `make signoff` | every level from RTL to GDS, `signoff run --record` on each level, and the project's own checks; several hours, most of it the extra DRC rules of the top |
 | `make release` | `make signoff` with `signoff run --release` on each level, which holds the figures to `runs/signoff.csv` and leaves out the extra DRC rules above 10,000 cells, and a hand-off manifest that names the run and its commit |
