@@ -409,7 +409,9 @@ The following cases are not exercised by any run of the locked benches.
   Verilator, outside the locked benches.
 * A period of 524,288 cycles or more, the shortest that sets bit 18 of the
   half period used for the second start. It would take over 0.8 million
-  cycles, about seven times the tracker run.
+  cycles, about seven times the tracker run. The port-edge run
+  ``long_period`` of section 9 checks a period of 600,001 cycles on
+  Verilator, outside the locked benches.
 * Test mode beyond the shift. The scan shift check shifts all twelve chains
   (run 33 of runs/), but no run exercises the design's function with
   ``test_mode`` high, such as the bypass of the reset synchronizers.
@@ -443,7 +445,10 @@ draw, and top 2 and top 3 are those of ``--seed 2`` and ``--seed 3``.
 | bit 1 of the flight counter inverted in its      | top 2       | the counter steps 0, 3, 2 instead of 0, 1, 2 and    |
 | increment                                        |             | is only compared with 2                             |
 +--------------------------------------------------+-------------+-----------------------------------------------------+
-| ``half_period[18]`` stuck at 0                   | top 2       | needs a period of at least 524,288 cycles           |
+| ``half_period[18]`` stuck at 0                   | top 2       | needs a period of at least 524,288 cycles, which    |
+|                                                  |             | no locked run has. The port-edge run                |
+|                                                  |             | ``long_period`` (section 9) catches the change,     |
+|                                                  |             | but sign-off's mutant runs do not include it        |
 +--------------------------------------------------+-------------+-----------------------------------------------------+
 | lost reset of ``out_valid``, ``sum_valid``,      | top 2       | the input of each comes from a register that the    |
 | ``partial_valid``, ``dump_valid`` or             |             | same reset clears, so the first of at least four    |
@@ -674,8 +679,8 @@ cannot read, an exit status other than 0 or a time-out.
 
 The runs and what each checks are below. The first seven run on Icarus in
 CI (``make check-interface``). The three period runs take 16.8 million
-cycles each, so they run on Verilator in the own checks of ``make signoff``
-(``make check-interface-long``).
+cycles each and ``long_period`` 0.9 million, so they run on Verilator in
+the own checks of ``make signoff`` (``make check-interface-long``).
 
 ============  =============================================================  ==================================
 Run           Checks                                                         Document, section
@@ -701,6 +706,7 @@ drops         lines started faster than they are read out, with              spe
 period_valid  a period of 2^24 - 2 cycles, then one of 1,000                 specification, 3.1
 period_limit  a period of 2^24 - 1 cycles, then one of 1,000                 specification, 3.1
 period_over   a period of 2^24 + 4,098 cycles, then one of 1,000             specification, 3.1
+long_period   start edges of both lines after a period of 600,001 cycles     specification, 3.2
 ============  =============================================================  ==================================
 
 Windows of two samples with a reciprocal of 4,096 and a single tap of
@@ -730,6 +736,8 @@ drops         period of 3,000 cycles, 12 starts, 6 lines whole, ``DROPPED`` 6
 period_valid  reads 0x1FFFFFC with the period-valid bit set
 period_limit  reads 0x1FFFFFE with the bit clear
 period_over   reads 0x1FFFFFE with the bit clear
+long_period   reads 0x124F82 with the bit set, lines start at E + 10 and
+              300,000 edges later
 ============  ===================================================================
 
 Each check was seen to fail on a copy of the RTL with one change that
@@ -750,6 +758,7 @@ half-free decision one edge late                        half_free
 drops for want of a free half not counted               half_free, drops
 divider reset to 1                                      clock
 period valid only below 2^24 - 2 cycles                 period_valid
+bit 18 of the half period held at 0                     long_period
 ======================================================  =============================================
 
 9.3 Not covered

@@ -36,11 +36,12 @@ RUNS = [
     ("drops",        "drops",        [],                ["S8"], 60_000),
 ]
 
-# About 16.8 million edges each, so they run on Verilator outside CI
+# 16.8 million and 0.9 million edges, so they run on Verilator outside CI
 LONG_RUNS = [
     ("period_valid", "period_limit", ["+period_set=0"], ["S5"], 17_000_000),
     ("period_limit", "period_limit", ["+period_set=1"], ["S5"], 17_000_000),
     ("period_over",  "period_limit", ["+period_set=2"], ["S5"], 17_000_000),
+    ("long_period",  "long_period",  [],                ["S9"], 1_200_000),
 ]
 
 BENCH_LINE = re.compile(r"^(NOTE|MISS|RESULT|SUMMARY|END) ")

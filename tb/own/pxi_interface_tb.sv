@@ -1685,6 +1685,68 @@ module pxi_interface_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // S9 second start after a long period
+  // ----------------------------------------------------------------
+
+  // Half of this period, 300,000 cycles, has bit 18 set, which no
+  // period below 524,288 cycles reaches.
+  localparam int LONG_PERIOD   = 600001;
+  localparam int SHORT_WINDOWS = 4;
+  localparam int SHORT_PIXELS  = 8;
+  localparam int SHORT_DELAY   = 6;
+
+  task automatic test_long_period();
+    int          sync_edge;
+    int          starts [2];
+    int          found [2];
+    int          start;
+    logic        reverse;
+    logic [31:0] period_value;
+    logic [31:0] status_value;
+    begin_statement("S9");
+    power_on();
+    samples_on = 1'b1;
+    load_line_tables(SHORT_WINDOWS, SHORT_PIXELS);
+    write_ok(PHASE_DELAY_ADDRESS, SHORT_DELAY);
+    write_ok(WINDOW_COUNT_ADDRESS, SHORT_WINDOWS);
+    write_ok(PIXEL_COUNT_ADDRESS, SHORT_PIXELS);
+    write_ok(CTRL_ADDRESS, 32'd1);
+    clear_lines();
+
+    sync_edge = edge_count + 40;
+    plan_sync(sync_edge);
+    sync_edge += LONG_PERIOD;
+    plan_sync(sync_edge);
+    starts[0] = sync_edge + SHORT_DELAY + 4;
+    starts[1] = starts[0] + LONG_PERIOD / 2;
+    wait_edge(starts[1] + 1000);
+    read_ok(PERIOD_ADDRESS, period_value);
+    read_ok(STATUS_ADDRESS, status_value);
+
+    if (period_value !== 32'(2 * LONG_PERIOD) || status_value[1] !== 1'b1) begin
+      miss($sformatf("PERIOD %08h, STATUS %08h; %08h and period valid expected", period_value, status_value,
+                     2 * LONG_PERIOD));
+    end
+    if (lines_closed != 2 || open_count != 0) begin
+      miss($sformatf("%0d lines and %0d words of an open line, 2 whole lines expected", lines_closed, open_count));
+    end
+    found[0] = -1;
+    found[1] = -1;
+    for (int line = 0; line < lines_closed && line < 2; line++) begin
+      identify_line(line, SHORT_WINDOWS, SHORT_PIXELS, start, reverse);
+      found[line] = start;
+      if (start != starts[line] || reverse != line[0]) begin
+        miss($sformatf("line %0d starts at edge %0d, reverse %0b; edge %0d, reverse %0b expected", line, start,
+                       reverse, starts[line], line[0]));
+      end
+      note($sformatf("line %0d starts at edge %0d, reverse %0b", line, start, reverse));
+    end
+    end_statement($sformatf("period %0d, PERIOD %08h valid %0b, %0d lines, starts at E + %0d and %0d edges later",
+                            LONG_PERIOD, period_value, status_value[1], lines_closed, found[0] - (starts[0] - SHORT_DELAY - 4),
+                            found[1] - found[0]));
+  endtask
+
+  // ----------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------
 
@@ -1707,6 +1769,7 @@ module pxi_interface_tb;
     else if (test_name == "copies") test_copies();
     else if (test_name == "half_free") test_half_free();
     else if (test_name == "drops") test_drops();
+    else if (test_name == "long_period") test_long_period();
     else miss($sformatf("unknown test '%s'", test_name));
     finish_test();
   end
