@@ -717,7 +717,7 @@ each delivered line shows its start edge and direction.
 9.2 Results
 -----------
 
-Every run passed on the RTL of commit 2bbd7a6 (run 44). The figures are
+Every run passed on the RTL of commit 61d6ae6 (run 44). The figures are
 below.
 
 ============  ===================================================================

@@ -26,6 +26,10 @@ of release 1.2 (commit cbb75dc).
   35 s.
 * ``make check-interface-long``: three runs of about 16.8 million cycles
   on Verilator 5.046, side by side, 3 min 22 s (195 to 201 s each).
+* ``long_period``, added at commit 61d6ae6 to the Verilator runs: a
+  period of 600,001 cycles, 0.9 million cycles in 13 s. All eleven runs
+  passed again at that commit (``interface_check.py --all``, four side by
+  side).
 
 Results
 =======
@@ -53,6 +57,8 @@ Every run passed. The script's lines are below, shortened.
    PASS period_valid S5: 16777214 cycles reads 01fffffc valid 1
    PASS period_limit S5: 16777215 cycles reads 01fffffe valid 0
    PASS period_over S5: 16781313 cycles reads 01fffffe valid 0
+   PASS long_period S9: period 600001, PERIOD 00124f82 valid 1, 2 lines,
+        starts at E + 10 and 300000 edges later
 
 Two findings changed the documents. When the edge that asserts the core
 reset is a rising edge of ``cfg_clk``, ``s_axi_aclk`` still rises on it,
@@ -63,16 +69,29 @@ whether the next start opens a frame (section 8.4).
 Checks seen to fail
 ===================
 
-Eleven copies of the RTL under ``build/``, each with one change that moves
-a documented edge, made the check fail (*barinas-pxi top-level verification*,
-section 9.2). A watchdog time-out and a build with Icarus 12 also failed.
-The copies are not kept. The run ``order`` on the copy whose idle state
-takes a read before a write failed with 20 misses, for example:
+Twelve copies of the RTL under ``build/``, each with one change that
+moves a documented edge, made the check fail (*barinas-pxi top-level
+verification*, section 9.2). A watchdog time-out and a build with Icarus
+12 also failed. The copies are not kept. The run ``order`` on the copy
+whose idle state takes a read before a write failed with 20 misses, for
+example:
 
 .. code-block:: text
 
    MISS S3: 4014, address and read together, data 3 cycles later: read
         returned 12345679, fedcba97 written expected (edge 2282)
+
+The twelfth copy holds bit 18 of the tracker's half period at 0, the top
+mutant that survives the locked runs (*barinas-pxi top-level
+verification*, section 6). ``long_period`` failed on it:
+
+.. code-block:: text
+
+   MISS S9: line 1 starts at edge 638723, reverse 1; edge 900867,
+        reverse 1 expected (edge 901886)
+
+Sign-off's mutant runs use the locked benches only, so this mutant still
+survives there.
 
 Not checked
 ===========

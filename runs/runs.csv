@@ -55,4 +55,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 41,pxi_top,release 1.2 (make release; SIGNOFF PASS with --release; 24.42 mW),0.007,0.0,0.060,0,0,320151,14547,cbb75dc
 42,pxi_top,RSZ-0074 reproduced on the candidate's ECO input (0.15 ns hold margin; stopped in round 3 on an unchanged net),,,,,,,,0a19a01
 43,pxi_top,release ECO again with timing probes (hold +0.119 after round 2 and +0.062 after the antenna rounds; a clock trunk net routed again),,,,,,,,cbb75dc
-44,pxi_top,port-edge checks on the RTL (10 runs of tb/own/pxi_interface_tb.sv pass; 11 changed copies of the RTL each caught),,,,,,,,2bbd7a6
+44,pxi_top,port-edge checks on the RTL (11 runs of tb/own/pxi_interface_tb.sv pass; 12 changed copies of the RTL each caught),,,,,,,,61d6ae6

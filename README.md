@@ -37,7 +37,7 @@ register, when a line-buffer half becomes free, and drops without
 back-pressure. The design is unchanged. A directed bench of the project's
 own tests these edges at the ports of the RTL (`make check-interface` in
 CI, and `make check-interface-long` for the period at the counter limit),
-and every run passed at commit 2bbd7a6 (run 44, `doc/verification.rst`,
+and every run passed at commit 61d6ae6 (run 44, `doc/verification.rst`,
 section 9). It was not part of release 1.2's release run.
 
 The power of both releases by level is below, in sign-off's measure and
@@ -112,7 +112,7 @@ The targets of the requirements are compared below for release 1.1 (run
 | mutants, all and control | 26 of 30, 14 of 20 | 26, 15 | 26, 15 | 30, 18 | 30, 19 | signoff mutants |
 | coverage, lines and branches | 90% | 100%, 97.2% | 100%, 97.6% | 99.8%, 97.8% | 99.9%, 98.4% | signoff coverage |
 | scan chains | 2 a partition, 4 at the top | 2 x 432 flops | 2 x 432 flops | 718, 718, 718, 717 flops | 718, 718, 718, 717 flops | `scripts/scan_shift.py` |
-| documented port edges | each as specified | | | | 10 of 10 runs on the RTL (run 44) | `make check-interface`, `check-interface-long` |
+| documented port edges | each as specified | | | | 11 of 11 runs on the RTL (run 44) | `make check-interface`, `check-interface-long` |
 | four-state reset run | no unknown control output | | | pass | pass on RTL and final netlist | `scripts/reset_xcheck.py` |
 | cells at synthesis (placed) | corrected to 11,586 (13,599) and 8,375 (15,605) | 11,586 (13,723) | 11,813 (13,524) | 8,502 (15,049) | 7,624 (14,547) | signoff size, placement |
 
