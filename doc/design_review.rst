@@ -110,8 +110,8 @@ resampling pixel integrator specification*.
        line end came, so the engine never became idle and every table access
        failed.
      - serious
-     - The idle bit is set at once when no line is in progress and nothing
-       is left to send (section 8.1).
+     - The idle bit is set without a line end when no line is in progress
+       and nothing is left to send (section 8.1).
      - ``+test=control``
    * - S3
      - A dropped first line of a frame either lost ``pix_sof`` or shifted all

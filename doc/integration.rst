@@ -175,8 +175,10 @@ Reset              Minimum length                Effect alone
                                                  ``pix_eol``. Registers and tables are kept.
 ``s_axi_aresetn``  2 cycles of ``s_axi_aclk``    Sets the registers to their reset values, which
                                                  clears the enable, and discards a transfer in
-                                                 progress without a response. The core finishes
-                                                 the line in progress and its readout.
+                                                 progress without a response. A table write or
+                                                 ``DROPPED`` clear already passed to the core
+                                                 may or may not have been done. The core
+                                                 finishes the line in progress and its readout.
 both               4 cycles of ``clk``           Both domains, as above.
 =================  ============================  ===============================================
 

@@ -18,7 +18,8 @@ Port                           Dir    Width    Function
 ``adc<c>_sample0``             in     12       channel c, earlier sample of the pair
 ``adc<c>_sample1``             in     12       channel c, later sample of the pair
 ``adc<c>_valid``               in     1        channel c, pair valid
-``line_sync``                  in     1        scanner line sync, asynchronous
+``line_sync``                  in     1        scanner line sync, asynchronous, must hold
+                                               each level for at least 2 cycles of ``clk``
 ``line_dir``                   in     1        scanner direction, asynchronous
 ``pix_data``                   out    16       pixel word
 ``pix_valid``                  out    1        pixel word valid
@@ -132,13 +133,13 @@ A window or pixel count of 0 is taken as 1, and one above 1,024 as 1,024. A
 frame length of 0 is taken as 1. These registers read back as written, and
 the limits apply where the values are used.
 
-A write to any register takes effect on the ``clk`` edge that ends the
-``cfg_clk`` cycle in which the slave takes the write, which is the edge at
-which it raises ``s_axi_bvalid``. The core copies ``WINDOW_COUNT``,
-``PIXEL_COUNT``, ``FRAME_LENGTH`` and the offsets at line starts, and
-``PHASE_DELAY`` and the inversion bit at sync edges. Each copy takes the
-value held before its edge (*barinas-pxi resampling pixel integrator
-specification*, section 8.2).
+A write to any register takes effect on the ``clk`` edge at which the slave
+raises ``s_axi_bvalid``, at the end of the ``cfg_clk`` cycle that follows the
+``s_axi_aclk`` edge at which its address and data handshakes are both
+complete. The core copies ``WINDOW_COUNT``, ``PIXEL_COUNT``,
+``FRAME_LENGTH`` and the offsets at line starts, and ``PHASE_DELAY`` and the
+inversion bit at sync edges. Each copy takes the value held before its edge
+(*barinas-pxi resampling pixel integrator specification*, section 8.2).
 
 ``PERIOD`` and ``DROPPED`` are cleared by the core reset, and every
 read-write register by the configuration reset. ``PERIOD`` at the counter
@@ -204,8 +205,11 @@ table access while the idle bit is clear               SLVERR, nothing changes, 
 table access while idle                                OKAY, the sequencers do not use the tables then
 line register written while a line runs                used from the next taken line start
 phase delay or inversion written while a line runs     used from the next sync edge
-enable cleared while a line runs                       the line completes and leaves the port, then idle
-enable cleared while no line runs and all has left     idle at once
+enable cleared while a line runs                       the line completes and leaves the port, and the
+                                                       idle bit is set on the ``clk`` edge after the last
+                                                       word is taken
+enable cleared while no line runs and all has left     the idle bit is set on the ``clk`` edge after the
+                                                       write takes effect
 line start while a line is being integrated            the new line is dropped and counted
 line start with neither half free                      the new line is dropped and counted
 sync edge while a start of the last period is pending  the pending start is cancelled and counted as dropped
@@ -219,7 +223,9 @@ write to ``DROPPED`` at 0xFFFF                         cleared to 0, and countin
 write to ``DROPPED`` with all byte strobes clear       nothing changes, OKAY
 ``rst_n`` during an AXI4-Lite transfer                 ``s_axi_aclk`` stops, the transfer completes after
                                                        the reset as it would have done without it
-``s_axi_aresetn`` during an AXI4-Lite transfer         the transfer is discarded without a response
+``s_axi_aresetn`` during an AXI4-Lite transfer         the transfer is discarded without a response, and
+                                                       a table write or ``DROPPED`` clear already passed
+                                                       to the core may or may not have been done
 ``rst_n`` during a line                                the line is lost, delivered words stay delivered
 ``s_axi_aresetn`` during a line                        the line completes, then the engine stops
 =====================================================  =====================================================

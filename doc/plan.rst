@@ -152,7 +152,8 @@ A configuration reset alone does the following.
 
 * It sets every configuration register to its reset value (*barinas-pxi interface and registers*, section 3),
   which clears the enable bit, and discards any AXI4-Lite transfer in
-  progress without a response.
+  progress without a response. A table write or a ``DROPPED`` clear that the
+  slave has already passed to the core may or may not have been done.
 * The core domain keeps running. A line in progress completes with the
   parameters copied at its start, the complete lines are read out, and the
   engine then stops because the enable is clear (section 8.1).
@@ -184,7 +185,8 @@ chain crosses a level, so no lockup latch is needed.
 Cycle numbers below count rising edges of ``clk``. ``line_sync`` and
 ``line_dir`` are each synchronized by two flip-flops. A sync edge is at cycle
 E when the first synchronizer stage takes a 1 from ``line_sync`` at edge E
-and took a 0 at edge E - 1. The scan period P is the number of cycles from
+and took a 0 at edge E - 1. ``line_sync`` must hold each level for at least
+2 cycles of ``clk``. The scan period P is the number of cycles from
 one sync edge to the next. The period counter has 24 bits and stops at
 2^24 - 1. The period register reports 2P, the period in samples. A period
 of 2^24 - 1 cycles or more is reported as 0x1FFFFFE, with the period-valid
@@ -455,9 +457,10 @@ taken 19 edges after that pixel's fourth read left the readout sequencer.
 
 The engine runs while the enable bit is set. When the bit is cleared, the
 tracker takes no further start, a line that is being integrated completes,
-every complete line is read out and leaves the port, and the idle bit is then
-set. When no line is being integrated and nothing is left to send, the idle
-bit is set at once. A change of the enable bit from 0 to 1 clears the idle
+every complete line is read out and leaves the port, and the idle bit is set
+on the ``clk`` edge after the last word is taken. When no line is being
+integrated and nothing is left to send, the idle bit is set on the ``clk``
+edge after the write that clears the enable bit takes effect. A change of the enable bit from 0 to 1 clears the idle
 bit and the frame counter.
 
 The table memories are written and read over AXI4-Lite only while the idle
@@ -509,10 +512,11 @@ in progress completes normally.
 ----------------------
 
 The frame counter counts every taken start, dropped lines included, from 0 to
-F - 1, where F is the frame length copied at the start (0 is taken as 1). The
-copy at a start therefore decides whether that start is the last of its
-frame, and so whether the next start opens a frame. A start with count 0
-opens a frame. The first line delivered after a frame opens carries
+F - 1, where F is the frame length copied at the start (0 is taken as 1). A
+start whose count plus one reaches F or more sets the count to 0. The copy at
+a start therefore decides whether that start is the last of its frame, and so
+whether the next start opens a frame. A start with count 0 opens a frame. The
+first line begun at or after the start that opens a frame carries
 ``pix_sof`` on its first word, so a frame with dropped lines is short and
 later frames keep their place. ``pix_eol`` marks the last word of every
 delivered line.
@@ -644,7 +648,8 @@ drop that meets the clear is counted after it (*barinas-pxi interface and
 registers*, sections 3 and 4.2). Everything else is as in release 1.0.
 
 The register unit decodes the write and holds the request for the whole
-``cfg_clk`` cycle in which the slave takes it. That cycle spans two edges
+``cfg_clk`` cycle that follows the ``s_axi_aclk`` edge at which the write's
+address and data handshakes are both complete. That cycle spans two edges
 of ``clk``, so the core takes the clear only at the second one, which is
 also the next ``cfg_clk`` edge. The divider's state gives that edge, and no
 register or synchronizer is added, because ``cfg_clk`` is ``clk`` gated on

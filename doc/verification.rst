@@ -133,8 +133,8 @@ control      table writes and reads while running (SLVERR, read 0,        R4
              unchanged), window and pixel counts, an offset, the phase
              delay and the inversion bit written during a line, the
              enable cleared during integration, the idle bit, the
-             enable cleared after the scanner stopped (idle at once,
-             table access)
+             enable cleared after the scanner stopped (idle without a
+             line end, table access)
 resets       ``rst_n`` alone in mid-line after random traffic,            R1, R5
              ``s_axi_aresetn`` alone in mid-line, both together after
              random writes, each reset at its minimum length in each

@@ -28,17 +28,11 @@ section 15, and the power change record `doc/power_1_2.rst`). Sign-off's
 workload power of the block fell from 55.90 mW (release 1.1) to 24.42 mW,
 against the goal of 47.5 mW.
 
-After release 1.2 the specification and the interface document were
-completed with the edges at which outcomes at the ports are decided, where
-they had been silent or loose: the forwarded clock's 5 ns high phase, the
-configuration reset's assertion edge, the order of a write and a read,
-table read-back, `PERIOD` at the counter limit, the copy edge of each line
-register, when a line-buffer half becomes free, and drops without
-back-pressure. The design is unchanged. A directed bench of the project's
-own tests these edges at the ports of the RTL (`make check-interface` in
-CI, and `make check-interface-long` for the period at the counter limit),
-and every run passed at commit 61d6ae6 (run 44, `doc/verification.rst`,
-section 9). It was not part of release 1.2's release run.
+A directed bench of the project's own tests the documented edges at the
+ports of the RTL (`make check-interface` in CI, `make check-interface-long`
+in the own checks); every run passed at commit 61d6ae6 (run 44,
+`doc/verification.rst`, section 9). The bench is not part of release 1.2's
+release run.
 
 The power of both releases by level is below, in sign-off's measure and
 in the acquisition measure of the power change record (both final
